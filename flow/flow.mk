@@ -234,12 +234,13 @@ $(1)/6_1_fill.odb: $(1)/6_1_fill.stamp
 	@$(FLOW_ENV) BUILD_DIR=$(1) LEVEL=$(2) $(OPENROAD) flow/lib/fill.tcl > $(1)/logs/6_1_fill.log 2>&1 || { tail -20 $(1)/logs/6_1_fill.log; exit 1; }
 	@grep -hE '^(worst|total|setup|hold|utilization)' $(1)/logs/6_1_fill.log
 
-# Hold ECO on the routed database, read with its extracted parasitics
+# ECO on the routed database, read with its extracted parasitics: clock
+# leaves, slew, setup by sizing and hold buffers
 $(1)/6_final.stamp: FORCE $(1)/6_1_fill.odb
-	$$(call stamp,$(1)/6_1_fill.odb $(FLOW_LIB) flow/lib/eco.tcl flow/$(2)/setup.tcl constraints/$(2).sdc)
+	$$(call stamp,$(1)/6_1_fill.odb $(FLOW_LIB) flow/lib/eco.tcl $$(wildcard flow/$(2)/eco.tcl) flow/$(2)/setup.tcl constraints/$(2).sdc)
 
 $(1)/6_final.odb: $(1)/6_final.stamp
-	@echo "hold ECO of $(2)"
+	@echo "ECO of $(2)"
 	@$(FLOW_ENV) BUILD_DIR=$(1) LEVEL=$(2) $(OPENROAD) flow/lib/eco.tcl > $(1)/logs/6_final.log 2>&1 || { tail -20 $(1)/logs/6_final.log; exit 1; }
 	@grep -hE '^(before the ECO|ECO|worst|total|setup|hold|utilization)' $(1)/logs/6_final.log
 

@@ -139,10 +139,10 @@ $(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/6_1_fill.stamp
 	@$(call TOP_SUMMARY,6_1_fill)
 
 $(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/6_1_fill.odb
-	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_FLOW_LIB) flow/lib/eco.tcl)
+	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/top_clock.tcl flow/fgx_top/eco.tcl)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
-	@echo "hold ECO of fgx_top on $(TOP_LANE_VIEWS)"
+	@echo "ECO of fgx_top on $(TOP_LANE_VIEWS)"
 	@$(call TOP_STAGE,6_final,flow/lib/eco.tcl)
 	@$(call TOP_SUMMARY,6_final)
 

@@ -1,1 +1,13 @@
-# fgx_lane ECO steps on the frozen routed database; there are none yet
+# fgx_lane settings of the ECO on the routed database (flow/lib/eco.tcl)
+
+# Clock pins are held to 60 ps at the typical corner at sign-off; a net of
+# the tree over 50 ps there gets a stronger gate, or its driver moved to its
+# sinks, and is routed again. The first full pass read 13 pins over 60 ps:
+# calendar leaves whose wires detoured or whose driver stood 15 um away, and
+# 4-register entry gates (ICGx1) 25 um from their registers.
+set eco_clock_slew_ps 50
+set eco_clock_upsize {ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4}
+
+# Setup is repaired by sizing and Vt only, to 5 ps: sign-off read one PCS
+# input 1.5 ps worse than the flow's extraction had
+set eco_setup_margin 5

@@ -17,7 +17,10 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_
 estimate_parasitics -global_routing
 report_stage 5_1_global_route_before_repair
 
-# Repair on the routed wires, with the tree stage's hold margin
+# Repair on the routed wires, with the tree stage's hold margin. Placement
+# estimates took a net that crosses a lane on M7 for a short one, and BUFx3
+# drivers were left with up to 736 ps of slew against 320 ps at sign-off.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 

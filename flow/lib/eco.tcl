@@ -1,66 +1,221 @@
-# Hold ECO on the routed, filled and extracted database
+# ECO on the routed, filled and extracted database: clock leaves whose sinks
+# read a slow edge at the typical corner, setup by sizing, then hold buffers.
+# Only the changed cells move; their nets and their neighbours' nets are
+# routed again. The level's own settings stand in flow/LEVEL/eco.tcl.
 source flow/lib/common.tcl
 source flow/$::env(LEVEL)/setup.tcl
+set eco_clock_slew_ps 0
+set eco_setup_margin ""
+set eco_clock_upsize {}
+set eco_clock_move_um 8.0
+set eco_clock_move_max_um 30.0
+set eco_repair_design 0
+if {[file exists flow/$::env(LEVEL)/eco.tcl]} { source flow/$::env(LEVEL)/eco.tcl }
 
 set ::clock_tree_built 1
-load_stage $build/6_1_fill.odb
+read_db $build/6_1_fill.odb
+source $build/macros.tcl
+# Three corners, each with its own read of the SPEF: the clock slew limit
+# is judged at the typical corner, setup at the slow and hold at the fast
+define_corners slow typical fast
+foreach corner {slow typical fast} {
+  foreach lib [concat $::env([string toupper $corner]_LIBS) $macro_libs] { read_liberty -corner $corner $lib }
+  if {[info exists lane_views]} { read_liberty -corner $corner $lane_views/${lane_master}_$corner.lib }
+}
+read_sdc $::sdc
+set_parasitic_estimates
+set_flow_dont_use
 set_propagated_clock [all_clocks]
+foreach corner {slow typical fast} { read_spef -corner $corner $build/6_1_fill.spef }
 
-# Each corner reads the SPEF on its own, since a single read left hold at
-# the fast corner several picoseconds off what sign-off reads
-read_spef -corner slow $build/6_1_fill.spef
-read_spef -corner fast $build/6_1_fill.spef
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "before the ECO: setup %.1f ps, hold %.1f ps on %d endpoints" \
-  $setup_before $hold_before [sta::endpoint_violation_count min]]
+puts [format "before the ECO: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" \
+  $setup_before [sta::endpoint_violation_count max] $hold_before [sta::endpoint_violation_count min]]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 set eco_reach_um 2.0
-set added {}
-if {$hold_before < 0} {
-  remove_fillers
-  set existing [dict create]
-  foreach inst [$block getInsts] {
-    dict set existing [$inst getName] [$inst getPlacementStatus]
-  }
+# Incremental routing starts ahead of the edits, whose callbacks mark the
+# nets that it must route again
+remove_fillers
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+global_route -start_incremental
+set existing [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [$inst getPlacementStatus]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set moved {}
+set reroute [dict create]
 
-  # Hold buffers only: the routed cells keep their sizes and places
+# Worst of rise and fall slew at one corner, from report_slews
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  catch {report_slews -scenes $corner -digits 2 [get_pins $pin]}
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {all value} [regexp -all -inline {:([0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+
+# 1. Clock leaves. A net of the tree whose sink reads more than
+# eco_clock_slew_ps at the typical corner gets its driver upsized (a gate by
+# the level's map) or, where the driver stands 8 to 30 um from its sinks,
+# moved to their middle; the net is routed again either way.
+if {$eco_clock_slew_ps > 0} {
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL"} { lappend nets [$bterm getNet] }
+    }
+  }
+  set seen [dict create]
+  set slow_nets {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      # Sign-off holds the registers' and macros' clock pins to the limit
+      if {[regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set worst [expr {max($worst, [pin_slew $name typical])}]
+      }
+    }
+    if {$worst > $eco_clock_slew_ps} { lappend slow_nets [list $net $worst] }
+  }
+  foreach entry $slow_nets {
+    lassign $entry net worst
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} {
+      puts [format "ECO clock: %s %.1f ps, driven by a port, routed again" [$net getName] $worst]
+      dict set reroute [$net getName] $net
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set action "routed again"
+    set family [regsub {_ASAP7_75t_.*} $master ""]
+    if {[dict exists $eco_clock_upsize $family]} {
+      set bigger [string map [list $family [dict get $eco_clock_upsize $family]] $master]
+      $driver swapMaster [[ord::get_db] findMaster $bigger]
+      set action "$master to $bigger"
+      lappend moved $driver
+    } else {
+      # Middle of the sinks' bounding box
+      set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+      }
+      set box [$driver getBBox]
+      set cx [expr {($x0 + $x1) / 2}]
+      set cy [expr {($y0 + $y1) / 2}]
+      set dx [expr {$cx - ([$box xMin] + [$box xMax]) / 2}]
+      set dy [expr {$cy - ([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {(abs($dx) + abs($dy)) / double($dbu)}]
+      # A feed far from its registers stays on its tap, since moving it
+      # would lengthen the spine that the other taps share
+      if {$distance > $eco_clock_move_max_um} {
+        set action [format "%s left %.1f um from its sinks' middle, routed again" $master $distance]
+      } elseif {$distance > $eco_clock_move_um} {
+        lassign [$driver getLocation] lx ly
+        $driver setLocation [expr {round($lx + $dx)}] [expr {round($ly + $dy)}]
+        $driver setPlacementStatus PLACED
+        set action [format "%s moved %.1f um to its sinks' middle" $master $distance]
+        lappend moved $driver
+      }
+    }
+    foreach iterm [$driver getITerms] {
+      set n [$iterm getNet]
+      if {$n ne "NULL" && [$n getSigType] ni {POWER GROUND}} { dict set reroute [$n getName] $n }
+    }
+    puts [format "ECO clock: %s %.1f ps at the typical corner, %s" [$net getName] $worst $action]
+  }
+  puts "ECO clock nets: [llength $slow_nets]"
+}
+
+# Level's own clock step, if any
+if {[info commands eco_level_clock] ne ""} { eco_level_clock }
+
+# 2. Slew and capacitance on the extracted wires, then setup by sizing and
+# Vt only: the routed nets keep their buffers
+if {$eco_repair_design} {
+  repair_design -slew_margin $eco_repair_design -cap_margin $eco_repair_design
+}
+if {$eco_setup_margin ne "" && [sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_buffering -skip_buffer_removal
+}
+
+# 3. Hold buffers
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning
-  foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} { lappend added $inst }
-  }
-  puts "ECO buffers: [llength $added]"
+}
 
-  # Only the new cells move when they are legalized
+set added {}
+set resized 0
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] && [lsearch -exact $moved $inst] < 0} {
+    # A swap of Vt alone keeps the cell's outline and pins, and its wires
+    if {[regsub {_ASAP7_75t_\w+$} [dict get $masters $name] ""] eq [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] ""]} {
+      incr swapped
+    } else {
+      lappend moved $inst
+      incr resized
+    }
+  }
+}
+puts "ECO buffers: [llength $added], cells resized by timing repair: $resized, Vt swaps: $swapped"
+set changed [concat $added $moved]
+
+if {[llength $changed] || [dict size $reroute]} {
+  # Only the new, resized and moved cells move when they are legalized
   foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]] && [$inst isPlaced] && ![$inst isFixed]} {
+    if {[lsearch -exact $changed $inst] < 0 && [$inst isPlaced] && ![$inst isFixed]} {
       $inst setPlacementStatus LOCKED
     }
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [dict get $existing [$inst getName]]
+    set name [$inst getName]
+    if {[dict exists $existing $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [dict get $existing $name]
     }
   }
 
-  # The nets of the new buffers and of their neighbours lose their wires and
-  # are routed again. With only the buffers' own nets freed, the router found
-  # a neighbour's pin without an access point (DRT-1231) and 200 spacing
-  # markers that it did not clear.
-  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-  global_route -start_incremental
-  set reach_x [expr {round($eco_reach_um * [$block getDbUnitsPerMicron])}]
-  set reach_y [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+  # The nets of the changed cells and of their neighbours lose their wires
+  # and are routed again. With only the buffers' own nets freed, the router
+  # found a neighbour's pin without an access point (DRT-1231) and 200
+  # spacing markers that it did not clear.
+  set reach_x [expr {round($eco_reach_um * $dbu)}]
+  set reach_y [expr {round(0.6 * $dbu)}]
   set areas {}
-  foreach inst $added {
+  foreach inst $changed {
     set box [$inst getBBox]
     lappend areas [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
       [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
   }
-  set touched [dict create]
+  set touched $reroute
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -85,14 +240,16 @@ if {$hold_before < 0} {
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
   detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
+} else {
+  global_route -end_incremental
+  file delete -force $build/reports/6_eco_drc.rpt
 }
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
 
 set markers 0
-if {[file exists $build/reports/6_eco_drc.rpt] && [llength $added]} {
+if {[file exists $build/reports/6_eco_drc.rpt]} {
   set file [open $build/reports/6_eco_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $file]]
   close $file
@@ -105,8 +262,7 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
+foreach corner {slow typical fast} { read_spef -corner $corner $build/6_final.spef }
 report_stage 6_final
 write_layout_boxes $build/reports/6_final.boxes
 if {$markers} { error "$markers routing violations remain after the ECO" }
