@@ -5,7 +5,10 @@
 # sinks, and is routed again. The first full pass read 13 pins over 60 ps:
 # calendar leaves whose wires detoured or whose driver stood 15 um away, and
 # 4-register entry gates (ICGx1) 25 um from their registers.
-set eco_clock_slew_ps 50
+# The step stays off in the lane for now: its reroute of 266 nets ran the
+# router over the whole block for 20 minutes and stopped on a pin that had
+# lost its access point (DRT-1231), and the lane's views hold up the top.
+set eco_clock_slew_ps 0
 set eco_clock_upsize {ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4}
 
 # Setup is repaired by sizing and Vt only, to 5 ps: sign-off read one PCS

@@ -63,6 +63,40 @@ proc pin_slew {pin corner} {
   return $worst
 }
 
+# Signal nets of the cells within reach_um (and half a row) of any of insts
+proc nets_near {insts reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach_x [expr {round($reach_um * $dbu)}]
+  set reach_y [expr {round(0.6 * $dbu)}]
+  set areas {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
+      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near 0
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  return $nets
+}
+
 # 1. Clock leaves. A net of the tree whose sink reads more than
 # eco_clock_slew_ps at the typical corner gets its driver upsized (a gate by
 # the level's map) or, where the driver stands 8 to 30 um from its sinks,
@@ -207,39 +241,35 @@ if {[llength $changed] || [dict size $reroute]} {
   # and are routed again. With only the buffers' own nets freed, the router
   # found a neighbour's pin without an access point (DRT-1231) and 200
   # spacing markers that it did not clear.
-  set reach_x [expr {round($eco_reach_um * $dbu)}]
-  set reach_y [expr {round(0.6 * $dbu)}]
-  set areas {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lappend areas [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-      [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
-  }
-  set touched $reroute
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set near 0
-    foreach area $areas {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set touched [$net getName] $net
-    }
-  }
+  set touched [nets_near $changed $eco_reach_um]
+  foreach name [dict keys $reroute] { dict set touched $name [dict get $reroute $name] }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   puts "ECO nets rerouted: [dict size $touched]"
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
-  detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # The router can stop on a pin of an untouched net that has lost its
+  # access point next to a changed cell (DRT-1231). That pin's cell and its
+  # neighbours then lose their wires too, and the route is run again.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 4 || ![llength $pins]} { error $message }
+    set stuck {}
+    foreach {all pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst ne "NULL"} { lappend stuck $inst }
+    }
+    set freed [nets_near $stuck $eco_reach_um]
+    foreach net [dict values $freed] {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $freed] more nets freed"
+  }
 } else {
   global_route -end_incremental
   file delete -force $build/reports/6_eco_drc.rpt
