@@ -9,13 +9,13 @@ fgx_lane,core_area_um2,8295.09
 fgx_lane,die_area_um2,8697.96
 fgx_lane,excepted_endpoints,0
 fgx_lane,exceptions,4
-fgx_lane,hold_slack_ns,0.009532
+fgx_lane,hold_slack_ns,0.009539
 fgx_lane,period_ns,0.909
-fgx_lane,power_mw,35.2806
-fgx_lane,setup_slack_ns,-0.001455
+fgx_lane,power_mw,35.2814
+fgx_lane,setup_slack_ns,0.003583
 fgx_lane,synth_cells,12037
 fgx_lane,timed_endpoints,16088
-fgx_lane,wire_length_um,148374
+fgx_lane,wire_length_um,148388
 fgx_top,bench_cycles,5093
 fgx_top,bench_group_blocks_per_cycle,16
 fgx_top,bench_lane_blocks_per_cycle,2
