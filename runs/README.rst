@@ -112,3 +112,23 @@ diagnosis and what followed.
      - 0
      - 0
      - 2,550 cells, 2,341 macros
+   * - eco_stage
+     - ``fgx_lane``
+     - 169a08e
+     - detailed route, ECO, GDS, views, sign-off (OPEN: clocks)
+     - +5.2 (sign-off +3.6)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2,580 cells, 2,341 macros
+   * - eco_stage
+     - ``fgx_top``
+     - 7bf58f2
+     - detailed route, two ECO rounds, GDS, sign-off (OPEN: slack, slew, clocks)
+     - -10.1 (sign-off -6.9)
+     - -10.1
+     - -2.7 (4)
+     - 0
+     - 0
+     - 3,180 cells, 69,584 lanes

@@ -71,3 +71,103 @@ Sign-off's lines (``signoff run signoff/fgx_lane.toml``)::
 
    fail slew/func/TT: 116.4 ps (at most 60), u_tagger.calendar_a[257]$_DFF_P_/CLK; 13 of 3337 pins over
    figures: power_mw=35.281 setup_slack_ns=0.003583 hold_slack_ns=0.009539
+
+Top
+---
+
+The top was rebuilt from its floorplan on the lane's views of this run. Three
+changes came in. Placement estimates had taken nets that cross a lane on M7
+for short ones, so the top now repairs slew and capacitance on its global
+route with 15% in hand (514 slew misses, 712 buffers in 510 nets). The M8 and
+M9 straps are 2 um wide every 6 um, the widest the kit allows (1.6 um every
+8 um before). The ECO stage runs twice, the second round on the first's
+routed and extracted result, because the first round's clock-leaf changes
+moved the capture clock of some PCS-stage registers after hold had been
+repaired on the old parasitics (38 endpoints up to 19.5 ps short at FF in a
+trial run, 36 up to 23.7 ps in this one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - Hold (ps)
+     - Run time
+   * - global route, after repair
+     - -19.3 (3 scan outputs)
+     - +5.7
+     - 9 min
+   * - detailed route, fill
+     - +6.4
+     - +0.3
+     - 26 min
+   * - ECO, first round (754 buffers, 7,657 nets rerouted, 0 markers)
+     - +7.8
+     - -23.7 (36)
+     - 26 min
+   * - ECO, second round (415 buffers, 5,394 nets rerouted, 0 markers)
+     - -10.1 (1)
+     - -2.7 (4)
+     - 26 min
+
+In the ECO the lanes' clock pins read -24 to +2 ps from the registers' mean at
+SS and -10 to +22 ps at FF, so no lane feed needed a delay buffer; the tree
+stage of this run balanced them better than first_full_pass had.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - first_full_pass
+     - eco_stage
+   * - output setup (SS)
+     - -38.9 ps, 3 endpoints
+     - -6.9 ps, 1 endpoint (scan_out[17])
+   * - hold (FF)
+     - -9.4 ps, 1 endpoint
+     - -3.6 ps, 7 endpoints
+   * - data slew over 320 ps at SS
+     - 659 pins, worst 736 ps
+     - 55 pins, worst 542 ps
+   * - clock pins over 60 ps at TT
+     - 34, worst 75.9 ps
+     - 39, worst 106.3 ps
+   * - static drop, VSS
+     - 2.28%
+     - 1.23% (VDD 1.03%)
+   * - flat timing, hold at FF
+     - -15.4 ps
+     - +4.5 ps
+   * - lanes' clock pins from the registers' mean at SS
+     - -51 to -60 ps
+     - within 45.5 ps at every corner
+
+Sign-off's lines (``signoff run signoff/fgx_top.toml --record``)::
+
+   fail slew/func/SS: 55 pins over; worst _06436_/A 0.5423 ns (at most 0.32)
+   fail output_setup/func/SS: -0.006874 ns (at least 0), client_block[810]$_DFF_P_/QN to scan_out[17]; 1 of 1515 endpoints miss
+   fail hold/func/FF: -0.003562 ns (at least 0), pcs_data[505] to lane_pcs_data[505]$_DFF_P_/D; 7 of 7340 endpoints miss
+   fail slew/func/TT: 106.28 ps (at most 60), lane_pcs_data[443]$_DFF_P_/CLK; 39 of 3064 pins over
+
+The drop figures are the largest in sign-off's voltage files at 0.7 V.
+
+Our own checks on the same databases all pass except the lane's clock slew
+(one calendar pin over the SDC's 100 ps) and its chain length: flat timing
+(setup +12.9 ps, hold +4.5 ps register to register), the top's clock check
+at every corner and mode, the routed top's floorplan check, scan links and
+shift through all 19 chains, four-state reset at both levels, and the bump
+feed points.
+
+Diagnosis and next
+------------------
+
+The clock-leaf step helps where a gate is upsized and hurts where it moves a
+leaf driver: the PCS-stage leaf that it moved in both rounds went from
+73.8 ps to 110.5 ps, and its registers are now the worst clock pins. The next
+step is a buffer next to the far registers of such a leaf instead of a move,
+and no clock change in the round that closes hold. Slew repair on the
+extracted wires still finds a few hundred nets each round, so the global
+route's margin should grow from 15% to about 30%. The remaining setup miss is
+a scan output in functional mode, whose chain ends 330 um from its port; the
+chain should end next to its port. In the lane, the clock-leaf step needs the
+router's retry, which now exists, and a run of its own.
