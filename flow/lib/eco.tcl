@@ -37,6 +37,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 set eco_reach_um 2.0
+set eco_marker_reach_um 1.0
 
 # A Vt swap keeps a cell's outline and pins and needs no new routing, but
 # the incremental global route drops the wires of every net whose cells it
@@ -75,6 +76,8 @@ set router_top $max_route_layer
 if {[info exists router_top_layer]} { set router_top $router_top_layer }
 set_routing_layers -signal $min_route_layer-$router_top -clock $min_clock_layer-$router_top
 if {$router_top ne $max_route_layer} { set_global_routing_layer_adjustment $router_top 1.0 }
+# A level's own capacity rules for the incremental route
+if {[info commands eco_level_route_setup] ne ""} { eco_level_route_setup }
 global_route -start_incremental
 set existing [dict create]
 set masters [dict create]
@@ -225,6 +228,72 @@ proc release_net {net} {
     $guide setIsJumper $jumper
   }
   dict unset ::held_guides [$net getName]
+}
+
+# Markers of the ECO's detailed route, each {class x0 y0 x1 y1} in
+# microns. The class is mine on a net that the ECO routed, rule for a
+# spacing marker between such a net and a tree net that carries the
+# double-spacing rule (sign-off's DRC judges it by the LEF's spacing), and
+# untouched between nets that it left as they were. The router also marks
+# the tree's nets against that rule on M1 and M2 where it leaves them as
+# they were, which the full route had passed: in the first clean build the
+# lane's ECO ended with 194 markers, all of them spacing against such a
+# rule, 5 of them touching a net that it had routed. Every marker must be
+# read.
+proc eco_markers {report routed_nets} {
+  set block [ord::get_db_block]
+  set markers {}
+  if {![file exists $report]} { return $markers }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {all type sources x0 y0 x1 y1} [regexp -all -inline -line \
+    {^\s*violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set mine 0
+    set ruled 0
+    foreach source [split [string trim $sources]] {
+      if {![regexp {^net:(.*)$} $source -> name]} continue
+      if {[dict exists $routed_nets $name]} { set mine 1 }
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} { set ruled 1 }
+    }
+    if {!$mine} {
+      set class untouched
+    } elseif {$ruled && [string trim $type] eq "Metal Spacing"} {
+      set class rule
+    } else {
+      set class mine
+    }
+    lappend markers [list $class $x0 $y0 $x1 $y1]
+  }
+  set listed [regexp -all -line {^\s*violation type:} $text]
+  if {[llength $markers] != $listed} { error "read [llength $markers] of the $listed markers in $report" }
+  return $markers
+}
+
+# Signal nets whose guides, or whose held wire's guides, pass any of areas
+# (boxes in database units)
+proc nets_guided_through {areas} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set boxes [lmap guide [$net getGuides] { $guide getBox }]
+    if {[dict exists $::held_guides [$net getName]]} {
+      foreach entry [dict get $::held_guides [$net getName]] { lappend boxes [lindex $entry 2] }
+    }
+    foreach box $boxes {
+      foreach area $areas {
+        lassign $area ax0 ay0 ax1 ay1
+        if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+          dict set nets [$net getName] $net
+          break
+        }
+      }
+      if {[dict exists $nets [$net getName]]} break
+    }
+  }
+  return $nets
 }
 
 # 1. Clock leaves. A net of the tree whose sink reads more than
@@ -514,29 +583,69 @@ if {[llength $changed] || [dict size $reroute]} {
   # The router can stop on a pin of an untouched net that has lost its
   # access point next to a changed cell (DRT-1231). That pin's cell and its
   # neighbours then lose their wires too, and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-    set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {$attempt >= 4 || ![llength $pins]} { error $message }
-    set stuck {}
-    foreach {all pin} $pins {
-      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-      if {$inst ne "NULL"} { lappend stuck $inst }
+  #
+  # A route can also end on markers that its 64 passes could not clear with
+  # every neighbour held: in the top's first round on the route of
+  # top_m7_corners, two M6-M7 vias on the M7 track 24 nm beside a lane's
+  # pin edge, whose M6 enclosure reached 3 nm into the lane. The nets whose
+  # guides pass within eco_marker_reach_um of such a marker are then freed,
+  # every other net that this route laid is held with the rest, and the
+  # route runs again on the freed nets alone, at most twice.
+  set attempt 0
+  for {set retry 0} {1} {incr retry} {
+    for {set try 1} {1} {incr try} {
+      incr attempt
+      utl::teeStringBegin
+      set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+      set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+      set route_log [utl::teeStringEnd]
+      if {!$failed} break
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+      if {$try >= 4 || ![llength $pins]} { error $message }
+      set stuck {}
+      foreach {all pin} $pins {
+        set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+        if {$inst ne "NULL"} { lappend stuck $inst }
+      }
+      set freed [nets_near $stuck $eco_reach_um]
+      set routed_nets [dict merge $routed_nets $freed]
+      foreach net [dict values $freed] {
+        if {[dict exists $held [$net getName]]} {
+          release_net $net
+          dict unset held [$net getName]
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      }
+      puts "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $freed] more nets freed"
     }
-    set freed [nets_near $stuck $eco_reach_um]
-    set routed_nets [dict merge $routed_nets $freed]
+    set areas {}
+    foreach marker [eco_markers $build/reports/6_eco_drc.rpt $routed_nets] {
+      lassign $marker class x0 y0 x1 y1
+      if {$class ne "mine"} continue
+      lappend areas [lmap value [list [expr {$x0 - $eco_marker_reach_um}] [expr {$y0 - $eco_marker_reach_um}] \
+        [expr {$x1 + $eco_marker_reach_um}] [expr {$y1 + $eco_marker_reach_um}]] { expr {round($value * $dbu)} }]
+    }
+    if {![llength $areas] || $retry >= 2} break
+    set freed [nets_guided_through $areas]
+    set kept 0
+    foreach net [dict values $routed_nets] {
+      if {[dict exists $freed [$net getName]] || [$net getWire] eq "NULL"} continue
+      if {[hold_net $net]} {
+        dict set held [$net getName] $net
+        incr kept
+      }
+    }
     foreach net [dict values $freed] {
       if {[dict exists $held [$net getName]]} {
         release_net $net
         dict unset held [$net getName]
       }
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      dict set routed_nets [$net getName] $net
     }
-    puts "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $freed] more nets freed"
+    file rename -force $build/reports/6_eco_drc.rpt $build/reports/6_eco_drc.retry[expr {$retry + 1}].rpt
+    puts "ECO route retry [expr {$retry + 1}]: [llength $areas] markers on the nets it routed,\
+      [dict size $freed] nets near them freed, $kept of its routed nets held"
   }
   foreach net [dict values $held] { release_net $net }
 } else {
@@ -547,42 +656,16 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# Markers count where they touch a net that the ECO routed. The router
-# also marks the tree's nets against their double-spacing rule on M1 and M2
-# where it leaves them as they were, which the full route had passed and
-# sign-off holds to the LEF's spacing; those are listed, not counted. So is
-# a spacing marker between a net that the ECO routed and a net of the tree
-# that carries that rule: sign-off's DRC judges it by the LEF's spacing. In
-# the first clean build the lane's ECO ended with 194 markers, all of them
-# spacing against such a rule, 5 of them touching a net that it had routed.
+# Markers count where they touch a net that the ECO routed (eco_markers)
 set markers 0
 set untouched 0
 set rule_spacing 0
-if {[file exists $build/reports/6_eco_drc.rpt]} {
-  set file [open $build/reports/6_eco_drc.rpt]
-  set text [read $file]
-  close $file
-  foreach {all type sources} [regexp -all -inline -line {^\s*violation type: (.*)\n\s*srcs: (.*)$} $text] {
-    set mine 0
-    set ruled 0
-    foreach source [split [string trim $sources]] {
-      if {![regexp {^net:(.*)$} $source -> name]} continue
-      if {[dict exists $routed_nets $name]} { set mine 1 }
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} { set ruled 1 }
-    }
-    if {!$mine} {
-      incr untouched
-    } elseif {$ruled && [string trim $type] eq "Metal Spacing"} {
-      incr rule_spacing
-    } else {
-      incr markers
-    }
+foreach marker [eco_markers $build/reports/6_eco_drc.rpt $routed_nets] {
+  switch [lindex $marker 0] {
+    mine { incr markers }
+    rule { incr rule_spacing }
+    untouched { incr untouched }
   }
-  # Every marker must have been read
-  set read [expr {$markers + $untouched + $rule_spacing}]
-  set listed [regexp -all -line {^\s*violation type:} $text]
-  if {$read != $listed} { error "read $read of the $listed markers in 6_eco_drc.rpt" }
 }
 puts "ECO route violations: $markers on the nets it routed, $rule_spacing spacing against a tree net's rule, $untouched between nets it left as they were"
 
