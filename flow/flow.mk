@@ -254,7 +254,7 @@ $(1)/6_1_fill.odb: $(1)/6_1_fill.stamp
 # The stage reads every corner's cells: in a clean checkout the typical ones
 # come from no earlier stage.
 $(1)/6_final.stamp: FORCE $(1)/6_1_fill.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
-	$$(call stamp,$(1)/6_1_fill.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/net_names.tcl $$(wildcard flow/$(2)/eco.tcl) flow/$(2)/setup.tcl constraints/$(2).sdc)
+	$$(call stamp,$(1)/6_1_fill.odb $(FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_sessions.sh flow/lib/net_names.tcl $$(wildcard flow/$(2)/eco.tcl) flow/$(2)/setup.tcl constraints/$(2).sdc)
 
 # Setup is planned in a session of its own, so that its Vt swaps need no
 # new routing (flow/lib/eco.tcl)
@@ -263,7 +263,7 @@ $(1)/6_final.odb: $(1)/6_final.stamp
 	@$(FLOW_ENV) BUILD_DIR=$(1) LEVEL=$(2) ECO_PLAN_OUT=$(1)/reports/6_eco_plan.txt $(OPENROAD) flow/lib/eco.tcl \
 	  > $(1)/logs/6_eco_plan.log 2>&1 || { tail -20 $(1)/logs/6_eco_plan.log; exit 1; }
 	@grep -hE '^(before the ECO|ECO plan)' $(1)/logs/6_eco_plan.log
-	@$(FLOW_ENV) BUILD_DIR=$(1) LEVEL=$(2) ECO_PLAN=$(1)/reports/6_eco_plan.txt $(OPENROAD) flow/lib/eco.tcl \
+	@$(FLOW_ENV) BUILD_DIR=$(1) LEVEL=$(2) ECO_PLAN=$(1)/reports/6_eco_plan.txt flow/lib/eco_sessions.sh $(OPENROAD) \
 	  > $(1)/logs/6_final.log 2>&1 || { tail -20 $(1)/logs/6_final.log; exit 1; }
 	@grep -hE '^(before the ECO|ECO|worst|total|setup|hold|utilization)' $(1)/logs/6_final.log
 	@$(FLOW_ENV) BUILD_DIR=$(1) LEVEL=$(2) $(OPENROAD) flow/lib/net_names.tcl > $(1)/logs/6_net_names.log 2>&1 \

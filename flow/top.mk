@@ -149,7 +149,7 @@ $(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/6_1_fill.stamp
 	@$(call TOP_SUMMARY,6_1_fill)
 
 $(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/6_1_fill.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib
-	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/top_clock.tcl flow/fgx_top/eco.tcl)
+	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_sessions.sh flow/lib/top_clock.tcl flow/fgx_top/eco.tcl)
 
 # A second round starts from the first's routed and extracted result. In
 # the first, the clock leaves' new gates and wires moved the capture clock
@@ -161,14 +161,16 @@ TOP_ECO2 := $(TOP_BUILD)/eco_round2
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	@echo "ECO of fgx_top on $(TOP_LANE_VIEWS)"
-	@$(call TOP_STAGE,6_final,flow/lib/eco.tcl)
+	@/usr/bin/time -f "6_final: %e s" -o $(TOP_BUILD)/reports/6_final.time \
+	  env $(TOP_ENV) flow/lib/eco_sessions.sh $(OPENROAD) > $(TOP_BUILD)/logs/6_final.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_final.log; exit 1; }
 	@$(call TOP_SUMMARY,6_final)
 	@echo "second ECO round of fgx_top"
 	@rm -rf $(TOP_ECO2) && mkdir -p $(TOP_ECO2)/reports $(TOP_ECO2)/logs
 	@cp $(TOP_BUILD)/macros.tcl $(TOP_ECO2)/
 	@cp $(TOP_BUILD)/6_final.odb $(TOP_ECO2)/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_ECO2)/6_1_fill.spef
 	@/usr/bin/time -f "6_final_round2: %e s" -o $(TOP_BUILD)/reports/6_final_round2.time \
-	  env $(TOP_ENV) BUILD_DIR=$(TOP_ECO2) ECO_ROUND=2 $(OPENROAD) flow/lib/eco.tcl > $(TOP_BUILD)/logs/6_final_round2.log 2>&1 \
+	  env $(TOP_ENV) BUILD_DIR=$(TOP_ECO2) ECO_ROUND=2 flow/lib/eco_sessions.sh $(OPENROAD) > $(TOP_BUILD)/logs/6_final_round2.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_final_round2.log; exit 1; }
 	@$(call TOP_SUMMARY,6_final_round2)
 	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \

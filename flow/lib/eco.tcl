@@ -12,8 +12,14 @@ set eco_clock_move_max_um 30.0
 set eco_repair_design 0
 if {[file exists flow/$::env(LEVEL)/eco.tcl]} { source flow/$::env(LEVEL)/eco.tcl }
 
+# A route that ends on markers of its own is tried again in a session of
+# its own, on the database that the last session saved (ECO_RESUME 1 and 2,
+# flow/lib/eco_sessions.sh): see the route below
+set eco_resume [expr {[info exists ::env(ECO_RESUME)] ? $::env(ECO_RESUME) : 0}]
+set eco_resumes 2
+
 set ::clock_tree_built 1
-read_db $build/6_1_fill.odb
+read_db [expr {$eco_resume ? "$build/6_final.odb" : "$build/6_1_fill.odb"}]
 source $build/macros.tcl
 # Three corners, each with its own read of the SPEF: the clock slew limit
 # is judged at the typical corner, setup at the slow and hold at the fast
@@ -30,14 +36,19 @@ foreach corner {slow typical fast} { read_spef -corner $corner $build/6_1_fill.s
 
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-puts [format "before the ECO: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" \
-  $setup_before [sta::endpoint_violation_count max] $hold_before [sta::endpoint_violation_count min]]
+if {!$eco_resume} { puts [format "before the ECO: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints" \
+  $setup_before [sta::endpoint_violation_count max] $hold_before [sta::endpoint_violation_count min]] }
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
 set eco_reach_um 2.0
 set eco_marker_reach_um 1.0
+# Passes of the ECO's detailed route. In the top's first round on the route
+# of top_m7_corners the last two markers stood from the sixth pass to the
+# 64th in three runs (about 20 minutes); what 32 passes leave goes to a new
+# session that frees the nets near it.
+set eco_route_passes 32
 
 # A Vt swap keeps a cell's outline and pins and needs no new routing, but
 # the incremental global route drops the wires of every net whose cells it
@@ -49,7 +60,7 @@ set eco_marker_reach_um 1.0
 set plan_out [expr {[info exists ::env(ECO_PLAN_OUT)] ? $::env(ECO_PLAN_OUT) : ""}]
 set plan_resizes {}
 set plan_swaps 0
-if {[info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
+if {!$eco_resume && [info exists ::env(ECO_PLAN)] && $::env(ECO_PLAN) ne ""} {
   set file [open $::env(ECO_PLAN)]
   foreach line [split [read -nonewline $file] "\n"] {
     lassign $line name old new
@@ -78,7 +89,7 @@ set_routing_layers -signal $min_route_layer-$router_top -clock $min_clock_layer-
 if {$router_top ne $max_route_layer} { set_global_routing_layer_adjustment $router_top 1.0 }
 # A level's own capacity rules for the incremental route
 if {[info commands eco_level_route_setup] ne ""} { eco_level_route_setup }
-global_route -start_incremental
+if {!$eco_resume} { global_route -start_incremental }
 set existing [dict create]
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -295,6 +306,63 @@ proc nets_guided_through {areas} {
   }
   return $nets
 }
+
+# Pin access is cleared on every cell and worked out afresh by the router
+# before the ECO's route. With the nets held it finds access for
+# fewer pins than the full route did, and writing that over the old catalog
+# crashed it (signal 11 in dbITerm::setAccessPoint).
+proc clear_pin_access {} {
+  set block [ord::get_db_block]
+  set last_index -1
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  foreach master [dict values $masters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $last_index} {incr index} { $mpin clearPinAccess $index }
+      }
+    }
+  }
+}
+
+# The ECO's detailed route of the freed nets, every other net held. The
+# router can stop on a pin of an untouched net that has lost its access
+# point next to a changed cell (DRT-1231). That pin's cell and its
+# neighbours then lose their wires too, and the route is run again.
+proc eco_route {} {
+  global build block held routed_nets eco_reach_um min_route_layer max_route_layer min_clock_layer
+  clear_pin_access
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+    set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $::eco_route_passes -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if {$attempt >= 4 || ![llength $pins]} { error $message }
+    set stuck {}
+    foreach {all pin} $pins {
+      set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
+      if {$inst ne "NULL"} { lappend stuck $inst }
+    }
+    set freed [nets_near $stuck $eco_reach_um]
+    set routed_nets [dict merge $routed_nets $freed]
+    foreach net [dict values $freed] {
+      if {[dict exists $held [$net getName]]} {
+        release_net $net
+        dict unset held [$net getName]
+      }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $freed] more nets freed"
+  }
+}
+
+if {!$eco_resume} {
 
 # 1. Clock leaves. A net of the tree whose sink reads more than
 # eco_clock_slew_ps at the typical corner gets its driver upsized (a gate by
@@ -561,96 +629,54 @@ if {[llength $changed] || [dict size $reroute]} {
   }
   puts "ECO nets held: [dict size $held]"
 
-  # Pin access is cleared on every cell and worked out afresh by the router.
-  # With the nets held it finds access for fewer pins than the full route
-  # did, and writing that over the old catalog crashed it (signal 11 in
-  # dbITerm::setAccessPoint).
-  set last_index -1
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    set last_index [expr {max($last_index, [$inst getPinAccessIdx])}]
-    dict set masters [[$inst getMaster] getName] [$inst getMaster]
-    $inst setPinAccessIdx -1
-  }
-  foreach master [dict values $masters] {
-    foreach mterm [$master getMTerms] {
-      foreach mpin [$mterm getMPins] {
-        for {set index 0} {$index <= $last_index} {incr index} { $mpin clearPinAccess $index }
-      }
-    }
-  }
-
-  # The router can stop on a pin of an untouched net that has lost its
-  # access point next to a changed cell (DRT-1231). That pin's cell and its
-  # neighbours then lose their wires too, and the route is run again.
-  #
-  # A route can also end on markers that its 64 passes could not clear with
-  # every neighbour held: in the top's first round on the route of
-  # top_m7_corners, two M6-M7 vias on the M7 track 24 nm beside a lane's
-  # pin edge, whose M6 enclosure reached 3 nm into the lane. The nets whose
-  # guides pass within eco_marker_reach_um of such a marker are then freed,
-  # every other net that this route laid is held with the rest, and the
-  # route runs again on the freed nets alone, at most twice.
-  set attempt 0
-  for {set retry 0} {1} {incr retry} {
-    for {set try 1} {1} {incr try} {
-      incr attempt
-      utl::teeStringBegin
-      set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-      set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
-      set route_log [utl::teeStringEnd]
-      if {!$failed} break
-      set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-      if {$try >= 4 || ![llength $pins]} { error $message }
-      set stuck {}
-      foreach {all pin} $pins {
-        set inst [$block findInst [string range $pin 0 [string last / $pin]-1]]
-        if {$inst ne "NULL"} { lappend stuck $inst }
-      }
-      set freed [nets_near $stuck $eco_reach_um]
-      set routed_nets [dict merge $routed_nets $freed]
-      foreach net [dict values $freed] {
-        if {[dict exists $held [$net getName]]} {
-          release_net $net
-          dict unset held [$net getName]
-        }
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      }
-      puts "ECO route attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $freed] more nets freed"
-    }
-    set areas {}
-    foreach marker [eco_markers $build/reports/6_eco_drc.rpt $routed_nets] {
-      lassign $marker class x0 y0 x1 y1
-      if {$class ne "mine"} continue
-      lappend areas [lmap value [list [expr {$x0 - $eco_marker_reach_um}] [expr {$y0 - $eco_marker_reach_um}] \
-        [expr {$x1 + $eco_marker_reach_um}] [expr {$y1 + $eco_marker_reach_um}]] { expr {round($value * $dbu)} }]
-    }
-    if {![llength $areas] || $retry >= 2} break
-    set freed [nets_guided_through $areas]
-    set kept 0
-    foreach net [dict values $routed_nets] {
-      if {[dict exists $freed [$net getName]] || [$net getWire] eq "NULL"} continue
-      if {[hold_net $net]} {
-        dict set held [$net getName] $net
-        incr kept
-      }
-    }
-    foreach net [dict values $freed] {
-      if {[dict exists $held [$net getName]]} {
-        release_net $net
-        dict unset held [$net getName]
-      }
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      dict set routed_nets [$net getName] $net
-    }
-    file rename -force $build/reports/6_eco_drc.rpt $build/reports/6_eco_drc.retry[expr {$retry + 1}].rpt
-    puts "ECO route retry [expr {$retry + 1}]: [llength $areas] markers on the nets it routed,\
-      [dict size $freed] nets near them freed, $kept of its routed nets held"
-  }
+  eco_route
   foreach net [dict values $held] { release_net $net }
 } else {
   global_route -end_incremental
   file delete -force $build/reports/6_eco_drc.rpt
+}
+
+} else {
+  # The last session's route ended on markers of its own that its 64
+  # passes could not clear with every neighbour held: in the top's first
+  # round on the route of top_m7_corners, M6-M7 vias on the M7 track 24 nm
+  # beside a lane's pin edge, whose M6 enclosure reached 3 nm into the
+  # lane. The nets whose guides pass within eco_marker_reach_um of such a
+  # marker are freed and routed again, with every other net held. This
+  # takes a session of its own: a second detailed_route in one session
+  # stopped on DRT-0218 for nets that the first had held (run record
+  # top_eco_pin_edges).
+  set routed_nets [dict create]
+  set file [open $build/reports/6_eco_routed.txt]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name of 6_eco_routed.txt is not in the database" }
+    dict set routed_nets $name $net
+  }
+  close $file
+  set areas {}
+  foreach marker [eco_markers $build/reports/6_eco_drc.rpt $routed_nets] {
+    lassign $marker class x0 y0 x1 y1
+    if {$class ne "mine"} continue
+    lappend areas [lmap value [list [expr {$x0 - $eco_marker_reach_um}] [expr {$y0 - $eco_marker_reach_um}] \
+      [expr {$x1 + $eco_marker_reach_um}] [expr {$y1 + $eco_marker_reach_um}]] { expr {round($value * $dbu)} }]
+  }
+  file rename -force $build/reports/6_eco_drc.rpt $build/reports/6_eco_drc.session$eco_resume.rpt
+  set ::held_guides [dict create]
+  set freed [nets_guided_through $areas]
+  foreach net [dict values $freed] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict set routed_nets [$net getName] $net
+  }
+  set held [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[hold_net $net]} { dict set held [$net getName] $net }
+  }
+  puts "ECO route, session [expr {$eco_resume + 1}]: [llength $areas] markers on the nets it routed,\
+    [dict size $freed] nets near them freed, [dict size $held] nets held"
+  eco_route
+  foreach net [dict values $held] { release_net $net }
 }
 filler_placement $fill_cells
 check_placement -verbose
@@ -677,6 +703,17 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
 puts "ECO nets without a wire: [llength $unrouted] [lrange $unrouted 0 4]"
+
+# Markers of its own: the database goes out and a new session routes the
+# nets near them again (flow/lib/eco_sessions.sh)
+if {$markers && ![llength $unrouted] && $eco_resume < $eco_resumes} {
+  set file [open $build/reports/6_eco_routed.txt w]
+  puts $file [join [dict keys $routed_nets] "\n"]
+  close $file
+  save_stage 6_final
+  puts "ECO route: $markers markers on the nets it routed, routed again in a new session"
+  exit 3
+}
 
 # The database and DEF go out before extraction, which drops the router's patches
 save_stage 6_final
