@@ -990,7 +990,13 @@ obstructs that strip too, since routes up the strip left vias within
 spacing of the lane's obstruction. At the pin edge the lane's obstruction
 reaches the edge itself, so the global-route cells that straddle it get no
 M6 capacity: M6 jogs that the global router had planned there were shorted
-into the lane.
+into the lane. The ECO's incremental route keeps that rule. An M6-M7 via on
+an M7 track within 59 nm of such an edge (its enclosure's half width and
+M6's spacing) still reaches into the obstruction or within spacing of it
+with its M6 enclosure, and the detailed router sometimes ends on such a
+via. The ECO routes the nets around markers of its own route
+again in a new session, at most twice; this conflict is not yet removed
+at its source.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

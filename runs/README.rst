@@ -252,3 +252,23 @@ diagnosis and what followed.
      - 0
      - 0 after detailed route
      - 2,853 cells, 69,584 lanes
+   * - top_eco_pin_edges
+     - ``fgx_top``
+     - a73750c, 5a707d0
+     - first ECO round on the clean route of top_m7_corners, three runs; each ended on two M6 shorts at u_lane3's pin edge
+     - -59.8 before, +3.9 after
+     - 0
+     - -6.1 (11) after
+     - 0
+     - 2 after the round
+     - 2,871 cells, 69,584 lanes
+   * - release_candidate
+     - both
+     - a73750c, 5a707d0, 3b1f7ee
+     - make signoff from an empty folder, three invocations: lane signed off (PASS, 29 checks), top to its first ECO round, which ended on one marker after three sessions
+     - lane +12.3 (sign-off); top +14.4 after the first round
+     - 0
+     - lane +9.4; top +7.7
+     - 0
+     - top 6 after detailed route, 1 after the first round
+     - lane 2,449 cells; top 2,851 cells, 69,584 lanes

@@ -26,19 +26,24 @@ hold +9.4 ps at FF, IR drop 0.28% a rail, DRC and LVS clean. Our own
 clock-slew check of every pin of the tree passes there too (worst 84.8 ps
 at SS against the SDC's 100 ps), so its pending row is gone.
 
-The top's spans across a lane row now take M7 at global route (run record
-top_m7_corners, commit fcdcfc8): no data pin over 320 ps at SS there, from
-63 in the previous flow, and setup +1.9 ps, hold +12.0 ps. Its detailed
-route left three shorts at two lanes' pin edges, and the first ECO round
-cleared one of them but not the two at `u_lane7`, so that top was neither
-streamed nor signed off. With no M6 capacity in the global-route cells
-that straddle a lane's pin edge (commit cf96283), the detailed route ends
-clean, with setup +0.3 ps and hold +12.0 ps at global route; its ECO,
-stream and sign-off have not finished. The top's last sign-off is still
+The top's spans across a lane row take M7 at global route (run record
+top_m7_corners), and the top's detailed route can end clean there. A
+`make signoff THREADS=8` from an empty build folder (run record
+release_candidate, commits a73750c, 5a707d0 and 3b1f7ee, three
+invocations) rebuilt the lane, whose sign-off on that build reads SIGNOFF
+PASS with 29 checks and the same figures as lane_trunk_split, and built
+the top on that lane's views for the first time, through its first ECO
+round. That round repaired timing (setup +14.4 ps and hold +7.7 ps after
+extraction, from -71.4 ps and -1.5 ps), but its route ended on one router
+marker after three sessions, so the stage failed and the top was neither
+streamed nor signed off. Every marker of that build is the M6 enclosure of
+an M6-M7 via on an M7 track within 59 nm of an edge where M6 is
+obstructed, a lane's pin edge or the strip along its pinless edge (run
+record top_eco_pin_edges). The ECO now routes such markers again in a new
+session, at most twice (commit 3b1f7ee); a second route in the same
+session had stopped on DRT-0218. The top's last sign-off is still
 release_build's (commit 6d379c4, SIGNOFF OPEN with 26 checks passing, open
-on data slew: 19 pins over 320 ps at SS, worst 397.8 ps). The top was built on the lane
-views of lane_clock_tree and has not been rebuilt on the lane of
-lane_trunk_split.
+on data slew: 19 pins over 320 ps at SS, worst 397.8 ps).
 
 - The ECO now routes only its own nets, with every other wire held
   (run record eco_held_nets): the lane's ECO took 2 minutes for what took
@@ -74,7 +79,7 @@ Verification). At freeze the outlines are:
 | Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | lane_trunk_split (578faf2) |
 | Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | lane_trunk_split (578faf2) |
 | Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | lane_trunk_split (578faf2), `make check-lane` |
-| Core clock at SS, top | 909 ps | sign-off WNS -0.2 ps (scan_out[13] in functional mode) at 6d379c4; +23.8 ps with the scan ports out of functional timing (timing checks only, same layout), hold +8.4 ps | release_build (487727d, 6d379c4) |
+| Core clock at SS, top | 909 ps | sign-off WNS -0.2 ps (scan_out[13] in functional mode) at 6d379c4; +23.8 ps with the scan ports out of functional timing (timing checks only, same layout), hold +8.4 ps; on the current flow, the flow's own extraction after the first ECO round reads +14.4 ps, hold +7.7 ps (not signed off) | release_build (487727d, 6d379c4), release_candidate (3b1f7ee) |
 | Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps and 17 over 250 ps at global route (63 and 255 before); at the last sign-off 19 pins over 320 ps, worst 397.8 ps | top_m7_corners (fcdcfc8, `scripts/span_slew.tcl`), release_build (6d379c4) |
 | Flat timing | setup and hold across the hierarchy | setup +12.9 ps, hold +0.6 ps register to register | release_build (487727d), `make check-flat` |
 | Group throughput | 16 blocks a cycle | 16.0 | bench `test=workload` (f4bdde7) |
@@ -91,7 +96,7 @@ Verification). At freeze the outlines are:
 | Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths | eco_stage, `make check-scan-shift` |
 | Reset with four-state logic | no control output unknown | passes at both levels: power-up, each reset alone in traffic, both together | release build's netlists, `make check-reset-x` (48ff523) |
 | Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none | `make check-lane` |
-| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS (27 pass); top OPEN at 6d379c4 (26 pass; slack, electrical, levels); the top of fcdcfc8 stopped in its first ECO round (2 router markers); at cf96283 its detailed route is clean, and its ECO, stream and sign-off have not finished | lane_trunk_split (578faf2), release_build (6d379c4), top_m7_corners (fcdcfc8, cf96283) |
+| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS (27 pass at 578faf2; 29 pass on the release candidate's lane, same figures); top OPEN at 6d379c4 (26 pass; slack, electrical, levels); on the current flow the top's first ECO round ends on one router marker, so it is not streamed or signed off | lane_trunk_split (578faf2), release_build (6d379c4), release_candidate (a73750c to 3b1f7ee) |
 
 The design is at `DESKEW_DEPTH` 320 with ten macros a lane rather than the
 estimate's 256 and eight: the skew margin grew to 45 entries once the
@@ -152,22 +157,29 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 
 ### Open
 
-- The top on the current flow: its detailed route is clean since the
-  cells that straddle a lane's pin edge lost their M6 capacity (run record
-  top_m7_corners), but its ECO rounds, stream and sign-off have not run to
-  their end. After extraction it reads setup -59.8 ps on an AXI read path
-  whose multiplexer and read-data register stand on either side of a lane,
-  through two corner repeaters. So the top has no routed slew figure on the new flow, and its
-  last sign-off (release_build, 6d379c4) is OPEN on data slew (19 pins over
-  320 ps at SS, worst 397.8 ps). The top has not been rebuilt on the lane of
-  lane_trunk_split.
+- The top on the current flow stops in its first ECO round on one router
+  marker (run record release_candidate): the M6 enclosure of an M6-M7 via
+  on an M7 track within 59 nm of an edge where M6 is obstructed (run record
+  top_eco_pin_edges). The same conflict left 6 markers in that build's
+  detailed route and 2 in the ECO's first session; the new sessions moved
+  them rather than removing them, and obstructing V6 along the edges did
+  not stop the router from taking such a via. The fix belongs at the
+  source: the lane's abstract leaves M6 obstructed up to its edge, and
+  the guides lead M7 along it. So the top has no routed slew figure on the
+  new flow, and its last sign-off (release_build, 6d379c4) is OPEN on data
+  slew (19 pins over 320 ps at SS, worst 397.8 ps).
+- On the route of top_m7_corners, the AXI read path from `s_axi_araddr`
+  to `s_axi_rdata` through two corner repeaters read -59.8 ps after
+  extraction against +0.3 ps at global route; the ECO's sizing took it to
+  +15.3 ps. Global route's estimate is optimistic on such long nets.
 - The lane's calendar gates stay in one cluster at a macro's end; the worst
   pin of the tree keeps 15 ps to the SDC's 100 ps at SS.
 - After an ECO the database holds pin access only for the pins the router
   worked out; a later plain `detailed_route` on it could stop on DRT-1231
   (every ECO round clears and rebuilds the catalog).
 - `make signoff` has not yet run to its end in one invocation from an empty
-  build folder; no release has been made.
+  build folder; no release has been made. The release candidate took three
+  invocations and stopped in the top's first ECO round.
 - The sign-off's own latency figures remain the port sum split by design
   values, since its bench may not reach inside the design; `make
   check-latency` carries the measurement.
@@ -209,10 +221,11 @@ It took about four and a quarter hours at 8 threads in the run record
 release_build (the lane 2 h 15 min, the top 1 h 12 min, sign-off and our
 checks 45 min), most of it in detailed routing and the ECO's routing at
 both levels. Since then the ECO routes only its own nets: the lane's took
-2 minutes at 4 threads in eco_held_nets, and the top's first round about 27
-minutes at 8 threads in top_m7_corners, whose detailed route took 37
-minutes. The lane's detailed route took 89 minutes at 8 threads in
-lane_clock_tree. Other targets: `make lane-place`, `make top-place`,
+2 minutes at 4 threads in eco_held_nets, and the top's first round about 38
+minutes at 8 threads in release_candidate, whose detailed route took 63
+minutes. The lane's detailed route took 80 minutes at 8 threads there.
+Where the ECO's route ends on markers of its own, `flow/lib/eco_sessions.sh`
+runs it again in a new session, at most twice. Other targets: `make lane-place`, `make top-place`,
 `make synth-study`, `make model`, `make check-flat`, `make
 check-scan-shift`, `make check-reset-x`, `make gatesim-cases`, `make
 check-latency`, `make check-latency-gates`, `make check-top-final`, `make
