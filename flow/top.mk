@@ -124,7 +124,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
 	@$(call TOP_SUMMARY,4_cts)
 
 $(TOP_BUILD)/5_1_global_route.stamp: FORCE $(TOP_BUILD)/4_cts.odb
-	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_LANE_FILES) $(TOP_FLOW_LIB) flow/fgx_top/route.tcl)
+	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_LANE_FILES) $(TOP_FLOW_LIB) flow/fgx_top/route.tcl flow/fgx_top/edges.tcl)
 
 $(TOP_BUILD)/5_1_global_route.odb: $(TOP_BUILD)/5_1_global_route.stamp
 	@echo "global route of fgx_top on $(TOP_LANE_VIEWS)"
@@ -149,7 +149,7 @@ $(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/6_1_fill.stamp
 	@$(call TOP_SUMMARY,6_1_fill)
 
 $(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/6_1_fill.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib
-	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_sessions.sh flow/lib/top_clock.tcl flow/fgx_top/eco.tcl)
+	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_sessions.sh flow/lib/top_clock.tcl flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl)
 
 # A second round starts from the first's routed and extracted result. In
 # the first, the clock leaves' new gates and wires moved the capture clock

@@ -332,29 +332,8 @@ proc eco_level_clock {} {
   if {$eco_round == 2} { eco_span_repeaters $::span_left }
 }
 
-# The incremental global route of each round gets the stage's own rule for
-# the cells that straddle a lane's pin edge (flow/fgx_top/route.tcl): no M6
-# capacity there. Without it, the first round on the route of
-# top_m7_corners planned M6 jogs in those cells again, and its detailed
-# route ended on two shorts into u_lane3's edge after 64 passes.
-proc eco_level_route_setup {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set pin_edges 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set box [$inst getBBox]
-    set edge_x [expr {[$inst getOrient] in {MY R180} ? [$box xMin] : [$box xMax]}]
-    foreach obstruction [$master getObstructions] {
-      set layer [$obstruction getTechLayer]
-      if {$layer eq "NULL" || [$layer getName] ne "M6"} continue
-      if {[$obstruction xMax] != [$master getWidth]} continue
-      set_global_routing_region_adjustment [list [expr {($edge_x - $dbu) / double($dbu)}] \
-        [expr {[$box yMin] / double($dbu)}] [expr {($edge_x + $dbu) / double($dbu)}] \
-        [expr {[$box yMax] / double($dbu)}]] -layer M6 -adjustment 1.0
-      incr pin_edges
-    }
-  }
-  puts "ECO lane pin edges without M6 capacity: $pin_edges"
-}
+# The incremental global route of each round gets the route stage's rules
+# at the lanes' side edges (flow/fgx_top/edges.tcl), so that the guides of
+# the nets it routes again follow them too
+source flow/fgx_top/edges.tcl
+proc eco_level_route_setup {} { lane_edge_capacity }

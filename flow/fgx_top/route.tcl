@@ -143,33 +143,10 @@ foreach inst [$block getInsts] {
 }
 puts "lane edge strips obstructed: $strips"
 
-# The lane's obstruction reaches its pin edge on M6, so a global-route cell
-# that straddles that edge holds only the channel's part of it. The global
-# router planned M6 jogs of spans there, and the detailed router shorted two
-# of them into u_lane7 and could not route them otherwise. Those cells get
-# no M6 capacity.
-set pin_edges 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  set box [$inst getBBox]
-  set mirrored [expr {[$inst getOrient] in {MY R180}}]
-  foreach obstruction [$master getObstructions] {
-    set layer [$obstruction getTechLayer]
-    if {$layer eq "NULL" || [$layer getName] ne "M6"} continue
-    if {$mirrored} {
-      set edges [expr {[$obstruction xMax] == [$master getWidth] ? [$box xMin] : ""}]
-    } else {
-      set edges [expr {[$obstruction xMax] == [$master getWidth] ? [$box xMax] : ""}]
-    }
-    foreach edge $edges {
-      set_global_routing_region_adjustment [list [expr {($edge - $dbu) / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {($edge + $dbu) / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] -layer M6 -adjustment 1.0
-      incr pin_edges
-    }
-  }
-}
-puts "lane pin edges without M6 capacity: $pin_edges"
+# No M6 capacity at the lanes' pin edges, and no M7 capacity at either
+# side edge (flow/fgx_top/edges.tcl)
+source flow/fgx_top/edges.tcl
+lane_edge_capacity
 
 # Signals on M2 to M7 and clocks from M4 up. M8 and M9 carry only the grid,
 # and the M7 reservation stands in the database as obstructions.
