@@ -272,3 +272,13 @@ diagnosis and what followed.
      - 0
      - top 6 after detailed route, 1 after the first round
      - lane 2,449 cells; top 2,851 cells, 69,584 lanes
+   * - top_eco_pin_edges, side edges
+     - ``fgx_top``
+     - e60c4dc
+     - global route to the first ECO round on the release candidate's tree, no M7 capacity at the lanes' side edges; detailed route clean
+     - +1.9 at global route; -33.9 (1) after fill
+     - 0
+     - +4.3 at global route; -14.6 (386) after fill
+     - 0
+     - 0 after detailed route
+     - 2,818 cells, 69,584 lanes

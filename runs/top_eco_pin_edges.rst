@@ -135,9 +135,54 @@ abstract that leaves an empty edge band open on M6, or guides that keep
 M7 off the two tracks nearest each edge, would remove the conflict at its
 source; neither has been tried.
 
+No M7 capacity at the side edges
+--------------------------------
+
+The guides, not the obstructions, lead the router to those vias: the
+global route had put M7 along the columns of global-route cells that
+straddle a lane's side edge, and the spans came down to M6 there. Those
+cells now get no M7 capacity either (flow/fgx_top/edges.tcl, commit
+e60c4dc; 14 side edges, the two at the die's east edge left out, since
+the global router refuses a region outside its grid, GRT-0066). The top
+was routed again from the release candidate's tree (run record
+release_candidate), in the same clone at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - release candidate (3b1f7ee)
+     - no M7 capacity at the side edges (e60c4dc)
+   * - setup, hold at global route
+     - +0.4 ps, +12.0 ps
+     - +1.9 ps, +4.3 ps
+   * - overflow
+     - 0
+     - 0
+   * - data pins over 320 ps, over 250 ps at global route
+     - not measured
+     - 6 (6 nets, worst 401.9 ps), 54 (30 nets)
+   * - detailed route, markers by pass
+     - 8,219, 572, 252, 39, 23, 18, ... 6 after 64 passes
+     - 11,297, 578, 227, 20, 3, 3, 2 (six passes), 0
+   * - detailed route time
+     - 3,776 s
+     - 1,917 s
+   * - after fill and extraction: setup, hold
+     - -71.4 ps (2), -1.5 ps (1)
+     - -33.9 ps (1), -14.6 ps (386)
+
+The detailed route ends clean, and no marker passes to the ECO. Hold after
+extraction is worse than before (386 endpoints, worst -14.6 ps), which
+the ECO's hold repair must take. Six data pins read over 320 ps at global
+route (``scripts/span_slew.tcl``); the release candidate's global route was
+not measured, so whether the new rule added them is not known.
+
 What was not run
 ----------------
 
-The full ECO with the new-session retry was not run on this route; it ran
-in the release candidate (run record release_candidate). The second ECO
-round, the stream, sign-off and our own checks did not run on this route.
+The full ECO with the new-session retry was not run on the route of
+top_m7_corners; it ran in the release candidate (run record
+release_candidate). On the route with no M7 capacity at the side edges,
+the ECO's first round started at 01:58 (see below). The second ECO round,
+the stream, sign-off and our own checks did not run on either route.

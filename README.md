@@ -41,7 +41,11 @@ an M6-M7 via on an M7 track within 59 nm of an edge where M6 is
 obstructed, a lane's pin edge or the strip along its pinless edge (run
 record top_eco_pin_edges). The ECO now routes such markers again in a new
 session, at most twice (commit 3b1f7ee); a second route in the same
-session had stopped on DRT-0218. The top's last sign-off is still
+session had stopped on DRT-0218. Their cause was in the guides, which led
+M7 along the lanes' side edges: with no M7 capacity in the global-route
+cells that straddle those edges (commit e60c4dc), the top's detailed route
+from the same tree ends clean (0 markers after 13 passes, 32 min at 8
+threads), with setup +1.9 ps and hold +4.3 ps at global route. The top's last sign-off is still
 release_build's (commit 6d379c4, SIGNOFF OPEN with 26 checks passing, open
 on data slew: 19 pins over 320 ps at SS, worst 397.8 ps).
 
@@ -80,7 +84,7 @@ Verification). At freeze the outlines are:
 | Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | lane_trunk_split (578faf2) |
 | Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | lane_trunk_split (578faf2), `make check-lane` |
 | Core clock at SS, top | 909 ps | sign-off WNS -0.2 ps (scan_out[13] in functional mode) at 6d379c4; +23.8 ps with the scan ports out of functional timing (timing checks only, same layout), hold +8.4 ps; on the current flow, the flow's own extraction after the first ECO round reads +14.4 ps, hold +7.7 ps (not signed off) | release_build (487727d, 6d379c4), release_candidate (3b1f7ee) |
-| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps and 17 over 250 ps at global route (63 and 255 before); at the last sign-off 19 pins over 320 ps, worst 397.8 ps | top_m7_corners (fcdcfc8, `scripts/span_slew.tcl`), release_build (6d379c4) |
+| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps and 17 over 250 ps at global route (63 and 255 before); 6 over 320 ps and 54 over 250 ps at global route with no M7 capacity at the lanes' side edges; at the last sign-off 19 pins over 320 ps, worst 397.8 ps | top_m7_corners (fcdcfc8, `scripts/span_slew.tcl`), top_eco_pin_edges (e60c4dc), release_build (6d379c4) |
 | Flat timing | setup and hold across the hierarchy | setup +12.9 ps, hold +0.6 ps register to register | release_build (487727d), `make check-flat` |
 | Group throughput | 16 blocks a cycle | 16.0 | bench `test=workload` (f4bdde7) |
 | Lane throughput | 2 blocks a cycle | 2.0 | bench `test=workload` (f4bdde7) |
@@ -157,17 +161,19 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 
 ### Open
 
-- The top on the current flow stops in its first ECO round on one router
-  marker (run record release_candidate): the M6 enclosure of an M6-M7 via
+- The top on the current flow has not been through both ECO rounds,
+  stream and sign-off. The release candidate (3b1f7ee) stopped in its
+  first ECO round on one router marker: the M6 enclosure of an M6-M7 via
   on an M7 track within 59 nm of an edge where M6 is obstructed (run record
-  top_eco_pin_edges). The same conflict left 6 markers in that build's
-  detailed route and 2 in the ECO's first session; the new sessions moved
-  them rather than removing them, and obstructing V6 along the edges did
-  not stop the router from taking such a via. The fix belongs at the
-  source: the lane's abstract leaves M6 obstructed up to its edge, and
-  the guides lead M7 along it. So the top has no routed slew figure on the
-  new flow, and its last sign-off (release_build, 6d379c4) is OPEN on data
-  slew (19 pins over 320 ps at SS, worst 397.8 ps).
+  top_eco_pin_edges). The new sessions moved such markers rather than
+  removing them, and obstructing V6 along the edges did not stop the
+  router from taking such a via. With no M7 capacity at the lanes' side
+  edges (e60c4dc) the detailed route is clean, but after extraction that
+  route reads hold -14.6 ps on 386 endpoints and setup -33.9 ps, and at
+  global route 6 data pins over 320 ps, all for the ECO to repair. So the
+  top has no routed slew figure on the new flow, and its last sign-off
+  (release_build, 6d379c4) is OPEN on data slew (19 pins over 320 ps at
+  SS, worst 397.8 ps).
 - On the route of top_m7_corners, the AXI read path from `s_axi_araddr`
   to `s_axi_rdata` through two corner repeaters read -59.8 ps after
   extraction against +0.3 ps at global route; the ECO's sizing took it to
