@@ -275,10 +275,10 @@ diagnosis and what followed.
    * - top_eco_pin_edges, side edges
      - ``fgx_top``
      - e60c4dc
-     - global route to the first ECO round on the release candidate's tree, no M7 capacity at the lanes' side edges; detailed route clean
-     - +1.9 at global route; -33.9 (1) after fill
+     - global route to the first ECO round on the release candidate's tree, no M7 capacity at the lanes' side edges; detailed route clean, first ECO round passes
+     - +1.9 at global route; +20.3 after the first round
      - 0
-     - +4.3 at global route; -14.6 (386) after fill
+     - +4.3 at global route; +5.0 after the first round
      - 0
-     - 0 after detailed route
-     - 2,818 cells, 69,584 lanes
+     - 0 after detailed route, 0 after the first round
+     - 2,919 cells, 69,584 lanes

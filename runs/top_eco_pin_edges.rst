@@ -171,6 +171,9 @@ release_candidate), in the same clone at 8 threads:
    * - after fill and extraction: setup, hold
      - -71.4 ps (2), -1.5 ps (1)
      - -33.9 ps (1), -14.6 ps (386)
+   * - first ECO round: markers left, setup, hold
+     - 1 after three sessions (stage failed), +14.4 ps, +7.7 ps
+     - 0 after two sessions, +20.3 ps, +5.0 ps
 
 The detailed route ends clean, and no marker passes to the ECO. Hold after
 extraction is worse than before (386 endpoints, worst -14.6 ps), which
@@ -178,11 +181,38 @@ the ECO's hold repair must take. Six data pins read over 320 ps at global
 route (``scripts/span_slew.tcl``); the release candidate's global route was
 not measured, so whether the new rule added them is not known.
 
+The ECO's first round on that route (35 min 17 s)::
+
+   ECO clock nets: 3
+   ECO clock leaves split: 3
+   ECO span drivers upsized: 179, still over: 45
+   [INFO RSZ-0038] Inserted 15 buffers in 59 nets.
+   [INFO RSZ-0051] Resized 7 instances: 3 up, 0 up match, 0 down, 4 VT
+   [INFO RSZ-0032] Inserted 1112 hold buffers.
+   ECO buffers: 1130, cells resized by timing repair: 5, Vt swaps: 3
+   ECO markers of the detailed route: 0, 0 cells beside them, 0 nets whose guides pass them
+   ECO nets rerouted: 9662
+   ECO nets held: 15333
+   ECO route violations: 1 on the nets it routed, 0 spacing against a tree net's rule, 0 between nets it left as they were
+   ECO route: 1 markers on the nets it routed, routed again in a new session
+   ECO route, session 2: 1 markers on the nets it routed, 104 nets near them freed, 24891 nets held
+   ECO route violations: 0 on the nets it routed, 0 spacing against a tree net's rule, 0 between nets it left as they were
+   ECO nets without a wire: 0
+   worst setup slack (ps): 20.3
+   worst hold slack (ps): 5.0
+   hold violations: 0
+
+Its first session went 2,717, 510, 249, 17, 5, 5, then 1 to the 32nd pass:
+an M2 short between ``net2940`` and ``net3371`` in the middle channel at
+(134.1, 126.4 um), not at a lane's edge. The second session freed the 104
+nets near it and routed them clean in four passes (171, 12, 12, 0). The
+round passes with setup +20.3 ps and hold +5.0 ps after extraction.
+
 What was not run
 ----------------
 
 The full ECO with the new-session retry was not run on the route of
 top_m7_corners; it ran in the release candidate (run record
 release_candidate). On the route with no M7 capacity at the side edges,
-the ECO's first round started at 01:58 (see below). The second ECO round,
-the stream, sign-off and our own checks did not run on either route.
+the second ECO round had begun when this record was written; it, the
+stream, sign-off and our own checks have no result here.

@@ -45,7 +45,11 @@ session had stopped on DRT-0218. Their cause was in the guides, which led
 M7 along the lanes' side edges: with no M7 capacity in the global-route
 cells that straddle those edges (commit e60c4dc), the top's detailed route
 from the same tree ends clean (0 markers after 13 passes, 32 min at 8
-threads), with setup +1.9 ps and hold +4.3 ps at global route. The top's last sign-off is still
+threads), with setup +1.9 ps and hold +4.3 ps at global route, and its
+first ECO round passes: 1,112 hold buffers, the one marker of its route
+(an M2 short in the middle channel) cleared in a second session, setup
++20.3 ps and hold +5.0 ps after extraction. Its second round, stream and
+sign-off have no result yet. The top's last sign-off is still
 release_build's (commit 6d379c4, SIGNOFF OPEN with 26 checks passing, open
 on data slew: 19 pins over 320 ps at SS, worst 397.8 ps).
 
@@ -168,9 +172,11 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   top_eco_pin_edges). The new sessions moved such markers rather than
   removing them, and obstructing V6 along the edges did not stop the
   router from taking such a via. With no M7 capacity at the lanes' side
-  edges (e60c4dc) the detailed route is clean, but after extraction that
-  route reads hold -14.6 ps on 386 endpoints and setup -33.9 ps, and at
-  global route 6 data pins over 320 ps, all for the ECO to repair. So the
+  edges (e60c4dc) the detailed route is clean and the first ECO round
+  passes (setup +20.3 ps, hold +5.0 ps after 1,112 hold buffers; 45 span
+  drivers still over the round's slew aim, and 6 data pins over 320 ps at
+  global route), but the second round had no result when this stop
+  landed. So the
   top has no routed slew figure on the new flow, and its last sign-off
   (release_build, 6d379c4) is OPEN on data slew (19 pins over 320 ps at
   SS, worst 397.8 ps).
