@@ -214,5 +214,6 @@ What was not run
 The full ECO with the new-session retry was not run on the route of
 top_m7_corners; it ran in the release candidate (run record
 release_candidate). On the route with no M7 capacity at the side edges,
-the second ECO round had begun when this record was written; it, the
-stream, sign-off and our own checks have no result here.
+the second round then passed too (15 span repeaters, 27 buffers, no
+marker, setup +20.3 ps and hold +9.0 ps after extraction, ``make`` exit 0
+at 02:42). The stream, sign-off and our own checks did not run on it.

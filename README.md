@@ -48,8 +48,9 @@ from the same tree ends clean (0 markers after 13 passes, 32 min at 8
 threads), with setup +1.9 ps and hold +4.3 ps at global route, and its
 first ECO round passes: 1,112 hold buffers, the one marker of its route
 (an M2 short in the middle channel) cleared in a second session, setup
-+20.3 ps and hold +5.0 ps after extraction. Its second round, stream and
-sign-off have no result yet. The top's last sign-off is still
++20.3 ps and hold +5.0 ps after extraction. Its second round passes too
+(no marker, setup +20.3 ps, hold +9.0 ps); its stream and sign-off have
+not run. The top's last sign-off is still
 release_build's (commit 6d379c4, SIGNOFF OPEN with 26 checks passing, open
 on data slew: 19 pins over 320 ps at SS, worst 397.8 ps).
 
@@ -175,8 +176,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   edges (e60c4dc) the detailed route is clean and the first ECO round
   passes (setup +20.3 ps, hold +5.0 ps after 1,112 hold buffers; 45 span
   drivers still over the round's slew aim, and 6 data pins over 320 ps at
-  global route), but the second round had no result when this stop
-  landed. So the
+  global route), as does the second (no marker, setup +20.3 ps, hold
+  +9.0 ps); its stream and sign-off have not run. So the
   top has no routed slew figure on the new flow, and its last sign-off
   (release_build, 6d379c4) is OPEN on data slew (19 pins over 320 ps at
   SS, worst 397.8 ps).
