@@ -79,6 +79,13 @@ from = ["core_rst_n", "axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode routes the reset pins around the synchronizers so that the tester controls reset during scan"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "in the functional mode scan_in is a static test input, out of the functional SDC's timing; inside each lane it reaches only the scan multiplexers' SI inputs, which scan_en = 0 deselects (the lane's own crossings check, with its inserted scan held, finds no crossing from scan_in), and the lane's Liberty view cannot show that"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
