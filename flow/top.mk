@@ -156,8 +156,15 @@ $(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/6_1_fill.odb $(SLOW_LIBS) $(FAST_
 # of some PCS-stage registers after hold had been repaired on the old
 # parasitics, and 38 endpoints came out up to 19.5 ps short at FF. The
 # second round (ECO_ROUND=2) changes no clock, and gives the spans that
-# are still slow a repeater (flow/fgx_top/eco.tcl).
+# are still slow a repeater (flow/fgx_top/eco.tcl). The second round routes
+# some 2,800 nets again, and in the release candidate's tree the new wires
+# that came to run beside two spans raised their capacitance by 22% and
+# 41% on unchanged routes: 277.6 to 332.9 ps and 217.2 to 330.5 ps at SS,
+# over the 320 ps limit at sign-off. A third round (ECO_ROUND=3), the same
+# as the second, repairs what the second round's extraction shows, and
+# routes only the nets near what it changes.
 TOP_ECO2 := $(TOP_BUILD)/eco_round2
+TOP_ECO3 := $(TOP_BUILD)/eco_round3
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	@echo "ECO of fgx_top on $(TOP_LANE_VIEWS)"
@@ -175,6 +182,16 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	@$(call TOP_SUMMARY,6_final_round2)
 	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \
 	  reports/6_final.timing.txt reports/6_final.internal.txt; do mv $(TOP_ECO2)/$$file $(TOP_BUILD)/$$file; done
+	@echo "third ECO round of fgx_top"
+	@rm -rf $(TOP_ECO3) && mkdir -p $(TOP_ECO3)/reports $(TOP_ECO3)/logs
+	@cp $(TOP_BUILD)/macros.tcl $(TOP_ECO3)/
+	@cp $(TOP_BUILD)/6_final.odb $(TOP_ECO3)/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_ECO3)/6_1_fill.spef
+	@/usr/bin/time -f "6_final_round3: %e s" -o $(TOP_BUILD)/reports/6_final_round3.time \
+	  env $(TOP_ENV) BUILD_DIR=$(TOP_ECO3) ECO_ROUND=3 flow/lib/eco_sessions.sh $(OPENROAD) > $(TOP_BUILD)/logs/6_final_round3.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/6_final_round3.log; exit 1; }
+	@$(call TOP_SUMMARY,6_final_round3)
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \
+	  reports/6_final.timing.txt reports/6_final.internal.txt; do mv $(TOP_ECO3)/$$file $(TOP_BUILD)/$$file; done
 
 # Stream with the lane's own layout as its cell. The kit's register file
 # has no layout, so its cell is allowed to stay empty. The lane's files are

@@ -1,9 +1,10 @@
 # fgx_top settings of the ECO on the routed database (flow/lib/eco.tcl)
 
-# The stage runs twice (top.mk); the second round changes no clock, so that
-# its hold repair works on the clock arrivals that the first round's
+# The stage runs three times (top.mk); the later rounds change no clock, so
+# that their hold repair works on the clock arrivals that the first round's
 # extraction gives. In eco_stage, the second round's clock changes left
-# seven PCS endpoints 3.6 ps short of hold at FF.
+# seven PCS endpoints 3.6 ps short of hold at FF. The third round is the
+# second again, on the second's extraction.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 
 # Client-stage and PCS-stage registers read up to 76 ps of clock slew at the
@@ -34,7 +35,7 @@ set eco_setup_margin 15
 # legalizing took them back to the lane's edge. Before repair_design, a
 # buffer whose sinks read more than eco_span_slew_ps at SS on the extracted
 # wires is upsized, one step of eco_span_sizes at a time, until they read
-# less; in the second round, what is still over gets a repeater
+# less; from the second round on, what is still over gets a repeater
 # (eco_span_repeaters).
 set eco_span_slew_ps [expr {320.0 * (1.0 - $eco_repair_design / 100.0)}]
 set eco_span_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
@@ -256,7 +257,7 @@ proc longest_segment_middle {net} {
   return [list $best $middle]
 }
 
-# In the second round, a span that upsizing left over eco_span_slew_ps gets
+# From the second round on, a span that upsizing left over eco_span_slew_ps gets
 # a repeater at the middle of its longest routed segment, where that lies
 # outside the lanes or along a lane's side edge: such routes run up the
 # channels between lane columns, which have rows. Nets with one sink only.
@@ -329,7 +330,7 @@ proc eco_level_clock {} {
     eco_lane_lead
   }
   eco_span_drivers
-  if {$eco_round == 2} { eco_span_repeaters $::span_left }
+  if {$eco_round >= 2} { eco_span_repeaters $::span_left }
 }
 
 # The incremental global route of each round gets the route stage's rules
