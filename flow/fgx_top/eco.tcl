@@ -270,6 +270,7 @@ proc eco_span_repeaters {nets} {
     if {[[$inst getMaster] isBlock]} { lappend lanes [$inst getBBox] }
   }
   set count 0
+  set index 0
   foreach net $nets {
     set driver ""
     set sinks {}
@@ -301,7 +302,10 @@ proc eco_span_repeaters {nets} {
     }
     regexp {_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> vt
     set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$vt]
-    set name "span_repeater_$count"
+    # A later round finds the earlier rounds' names taken: the next free one
+    while {[$block findInst span_repeater_$index] ne "NULL" || [$block findNet span_repeater_${index}_output] ne "NULL"} { incr index }
+    set name "span_repeater_$index"
+    incr index
     set repeater [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block "${name}_output"]
     set sink [lindex $sinks 0]
