@@ -101,10 +101,12 @@ proc ps {seconds} { sta::time_sta_ui $seconds }
 
 # Setup and hold at the inputs: data from the port to the register, less
 # the capture clock's network delay, plus the library's check. Each search
-# frees the paths of the one before, so they are read at once.
-proc input_margins {margins args} {
+# frees the paths of the one before, so they are read at once. The worst
+# slack's path has the largest margin only where the clock's delay counts
+# in the slack; the caller gives how many paths to read, one an endpoint.
+proc input_margins {margins ends args} {
   set delay [lindex $args [expr {[lsearch $args -path_delay] + 1}]]
-  foreach end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+  foreach end [find_timing_paths {*}$args -group_path_count $ends -endpoint_path_count 1] {
     if {![$end is_check] && ![$end is_path_delay]} continue
     set clock [get_name [[$end target_clk_edge] clock]]
     set data [expr {[ps [[$end path] arrival]] - [ps [[[$end path] start_path] arrival]]}]
@@ -126,13 +128,18 @@ foreach port [all_inputs] {
   if {$name in $clock_ports} continue
   foreach edge {rise fall} {
     foreach {delay kind} {max setup_rising min hold_rising} {
-      set margins [input_margins {} -${edge}_from $port -path_delay $delay]
+      set margins [input_margins {} 1 -${edge}_from $port -path_delay $delay]
 
-      # Bounds by set_max_delay share one path group, whatever the clock
+      # Bounds by set_max_delay share one path group, whatever the clock,
+      # and ignore the clock's latency (the SDC's -ignore_clock_latency), so
+      # that the worst slack's path need not have the largest margin: every
+      # endpoint's path is read. In the release candidate's top, the worst
+      # slack's path gave axi_aresetn's fall 42.6 ps of setup at FF and the
+      # model 45.1 ps.
       if {[dict exists $margins path_delay]} {
         set margins {}
         foreach clock [all_clocks] {
-          set margins [input_margins $margins -${edge}_from $port -to $clock -path_delay $delay]
+          set margins [input_margins $margins 100000 -${edge}_from $port -to $clock -path_delay $delay]
         }
         dict unset margins path_delay
       }
