@@ -282,3 +282,13 @@ diagnosis and what followed.
      - 0
      - 0 after detailed route, 0 after the first round
      - 2,919 cells, 69,584 lanes
+   * - top_slew_round3
+     - both
+     - 3408524 (flow of e60c4dc), 0c78ead (trial)
+     - stream, sign-off and own checks of the top of top_eco_pin_edges: lane PASS; top FAIL on 16 unlisted scan_in crossings and OPEN on 2 slew pins (332.9 ps); a third ECO round by hand clears both pins
+     - top +26.8 (sign-off); +16.8 after the third round
+     - 0
+     - top +9.0 (sign-off); +8.3 after the third round
+     - 0
+     - DRC clean; 0 after the third round
+     - 2,711 cells, 69,584 lanes
