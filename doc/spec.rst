@@ -993,10 +993,23 @@ M6 capacity: M6 jogs that the global router had planned there were shorted
 into the lane. The ECO's incremental route keeps that rule. An M6-M7 via on
 an M7 track within 59 nm of such an edge (its enclosure's half width and
 M6's spacing) still reaches into the obstruction or within spacing of it
-with its M6 enclosure, and the detailed router sometimes ends on such a
-via. The ECO routes the nets around markers of its own route
-again in a new session, at most twice; this conflict is not yet removed
-at its source.
+with its M6 enclosure, and the detailed router ended on such vias where
+the guides led M7 along a lane's side edge. The global-route cells that
+straddle a lane's side edge therefore get no M7 capacity (the two edges
+at the die's edge excepted), in the route stage and the ECO's incremental
+route alike, and the top's detailed route then ends clean. The ECO routes
+the nets around any marker of its own route again in a new session, at
+most twice.
+
+The ECO runs three rounds on the routed top. The first splits slow clock
+leaves, sets the lanes' clock lead, upsizes span drivers and repairs slew,
+setup and hold; the later rounds change no clock. From the second round on,
+a span that upsizing leaves over 272 ps at SS (320 ps less 15%) gets a
+repeater at the middle of its longest segment. Each round routes again the
+nets near what it changed, and the new wires add capacitance to spans that
+run beside them: after the second round two unchanged spans read 22% and
+41% more capacitance and 332.9 and 330.5 ps. The third round repairs what
+the second round's extraction shows.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
