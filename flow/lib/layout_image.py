@@ -22,11 +22,13 @@ layers = {}
 for number, kind in enumerate(STYLES):
     layers[kind] = layout.layer(number + 1, 0)
 
+die = None
 with open(boxes) as file:
     for line in file:
         kind, x0, y0, x1, y1 = line.split()
         x0, y0, x1, y1 = int(x0), int(y0), int(x1), int(y1)
         if kind == "die":
+            die = pya.DBox(x0 * layout.dbu, y0 * layout.dbu, x1 * layout.dbu, y1 * layout.dbu)
             corners = [pya.Point(x0, y0), pya.Point(x1, y0), pya.Point(x1, y1), pya.Point(x0, y1), pya.Point(x0, y0)]
             top.shapes(layers[kind]).insert(pya.Path(corners, 200))
         else:
@@ -39,7 +41,8 @@ view.load_layout(drawing, False)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-for number, (kind, (color, pattern)) in enumerate(STYLES.items()):
+# The first layer of the list is drawn on top: cells over the supply straps
+for number, (kind, (color, pattern)) in reversed(list(enumerate(STYLES.items()))):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number + 1}/0@1"
     properties.name = kind
@@ -47,5 +50,14 @@ for number, (kind, (color, pattern)) in enumerate(STYLES.items()):
     properties.fill_color = color
     properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
-view.zoom_fit()
-view.save_image(png, 1000, 1340)
+# The picture has the die's own aspect, its longer side 800 pixels, and
+# shows the die with no margin
+if die is None:
+    raise SystemExit(f"{boxes}: no die box")
+longest = 800
+if die.width() >= die.height():
+    width, height = longest, round(longest * die.height() / die.width())
+else:
+    width, height = round(longest * die.width() / die.height()), longest
+view.zoom_box(die)
+view.save_image(png, width, height)
