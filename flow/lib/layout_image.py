@@ -41,7 +41,8 @@ view.load_layout(drawing, False)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-# The first layer of the list is drawn on top: cells over the supply straps
+# A layer later in the list is drawn over the ones before it: the supply
+# straps go first, under the cells
 for number, (kind, (color, pattern)) in reversed(list(enumerate(STYLES.items()))):
     properties = pya.LayerPropertiesNode()
     properties.source = f"{number + 1}/0@1"
