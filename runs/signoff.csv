@@ -21,16 +21,16 @@ fgx_top,bench_group_blocks_per_cycle,16
 fgx_top,bench_lane_blocks_per_cycle,2
 fgx_top,bench_marker_to_release_cycles,2
 fgx_top,bench_release_to_data_cycles,5
-fgx_top,cell_area_um2,2988.38
+fgx_top,cell_area_um2,2713.86
 fgx_top,core_area_um2,90241
 fgx_top,die_area_um2,91581.7
-fgx_top,excepted_endpoints,876
-fgx_top,exceptions,4
-fgx_top,hold_slack_ns,0.008368
+fgx_top,excepted_endpoints,914
+fgx_top,exceptions,6
+fgx_top,hold_slack_ns,0.008338
 fgx_top,max_delays_ns,10.909
 fgx_top,period_ns,0.909
 fgx_top,power_mw,291.389
-fgx_top,setup_slack_ns,-0.000211
+fgx_top,setup_slack_ns,0.023822
 fgx_top,synth_cells,8805
 fgx_top,timed_endpoints,17720
-fgx_top,wire_length_um,426797
+fgx_top,wire_length_um,393586
