@@ -29,7 +29,7 @@ fgx_top,exceptions,6
 fgx_top,hold_slack_ns,0.008338
 fgx_top,max_delays_ns,10.909
 fgx_top,period_ns,0.909
-fgx_top,power_mw,291.389
+fgx_top,power_mw,289.482
 fgx_top,setup_slack_ns,0.023822
 fgx_top,synth_cells,8805
 fgx_top,timed_endpoints,17720
