@@ -15,11 +15,10 @@ Hand-off views
 
 ``make`` (or ``make handoff``) builds both levels to GDS and collects the
 views in ``build/handoff``. The table says how each view is made and what
-it was checked against. Figures marked release_build come from the run
-record of that name, in which ``make signoff`` rebuilt both levels from an
-empty build folder. The top's timing models were written and checked
-afterwards by ``make check-top-views`` on the routed top of that build, and
-their figures are marked so.
+it was checked against. Figures marked release_1_0 come from the run
+record of that name, in which one ``make signoff`` rebuilt both levels from
+an empty build folder, wrote these views and ran every check named here,
+the top's timing models and their check included.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +32,7 @@ their figures are marked so.
        lane. The kit has no layout for the register file, so its cells are
        empty.
      - sign-off DRC (3 of 3) and LVS on it, and the search for the withdrawn
-       macro shape (release_build)
+       macro shape (release_1_0)
    * - ``fgx_top.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed top, in
        the hand-off recipe
@@ -42,15 +41,15 @@ their figures are marked so.
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed lane
        (``flow/lib/views.tcl``)
      - every stage of the top was placed and routed on it, and the top's
-       DRC and LVS read it beside the lane's GDS (release_build)
+       DRC and LVS read it beside the lane's GDS (release_1_0)
    * - ``fgx_lane_slow.lib``, ``fgx_lane_typical.lib``,
        ``fgx_lane_fast.lib``
      - ``write_timing_model`` on the routed lane with its SPEF, one corner a
        session, from the lane's constraints without a driving cell
      - the top's sign-off times the lanes by them, and flat timing
        (``make check-flat``) times the whole block with the lane's netlist
-       and SPEF instead: register to register, setup +12.9 ps at SS and
-       hold +0.6 ps at FF (release_build)
+       and SPEF instead: register to register, setup +32.1 ps at SS and
+       hold +2.6 ps at FF (release_1_0)
    * - ``fgx_top_slow.lib``, ``fgx_top_typical.lib``, ``fgx_top_fast.lib``
      - ``write_timing_model`` on the routed top with its SPEF and the lane's
        model of the same corner, one corner a session, from the top's
@@ -61,7 +60,7 @@ their figures are marked so.
      - ``write_verilog`` on each routed database; the lane's without its tap
        cells
      - sign-off's equivalence, LVS and gate-level bench read the same
-       databases, and pass at both levels (release_build)
+       databases, and pass at both levels (release_1_0)
    * - ``fgx_top.spef``, ``fgx_lane.spef``
      - OpenROAD's extraction with the kit's rules at the end of each
        level's ECO. The kit has one set of rules, so one file serves every
@@ -84,7 +83,7 @@ their figures are marked so.
      - committed; the top's is generated for the lane's abstract by ``make
        top-pin-plan``
      - the floorplan checks of both routed levels, whose pin lines pass
-       (release_build)
+       (release_1_0)
 
 The committed SDC files source the sign-off tool's own procedures
 (``/opt/signoff/sdc.tcl``), which turn each port budget into an input or
@@ -133,12 +132,13 @@ its own derates and uncertainty and these exceptions again:
 ``write_timing_model`` gives a clock's tree path (``min_clock_tree_path``
 and ``max_clock_tree_path``) as the arrival at the clock pin of the lane
 that holds the earliest or the latest register, without the lane's own
-insertion. At SS it wrote 202.6 to 230.5 ps for ``core_clk``, while the
-block's registers are reached at 323.7 to 523.2 ps, and a chip's tree
+insertion. In release_build, at SS, it wrote 202.6 to 230.5 ps for
+``core_clk``, while the block's registers were reached at 323.7 to
+523.2 ps, and a chip's tree
 balanced to the first figure would reach the block almost 300 ps late. The
 view script therefore writes these arcs again with the insertion to every
 register, the lanes' own included, without derates like the rest of the
-model. The values for a rising clock edge are:
+model. The values for a rising clock edge (release_1_0) are:
 
 .. list-table::
    :header-rows: 1
@@ -148,18 +148,20 @@ model. The values for a rising clock edge are:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 323.7 to 523.2
-     - 247.1 to 412.7
-     - 204.4 to 351.0
+     - 317.5 to 512.5
+     - 240.6 to 380.5
+     - 195.5 to 306.1
    * - ``axi_clk``
-     - 394.1 to 426.6
-     - 294.1 to 319.1
-     - 234.7 to 255.9
+     - 370.1 to 401.2
+     - 275.6 to 298.5
+     - 219.5 to 237.8
 
 ``make check-top-views`` checks each model against the routed top with its
 SPEF at the same corner, in a session of its own with the same cells, lane
 models and constraints, and the derates removed. For every input and clock
-it takes the worst path of ``report_checks`` from the port, and compares
+it takes the worst path from the port (for the two reset pins, bounded by
+``set_max_delay -ignore_clock_latency``, the largest margin over every
+endpoint's path, since their slack leaves the capture clock out), and compares
 the data delay less the capture clock's network delay plus the library's
 setup or hold time with the model's arc. For every output it compares the
 arrival at the port with the model's table at the SDC's 10 fF, and for each
@@ -180,22 +182,22 @@ off, an output without its arc, and the tree path as
      - Result
    * - SS
      - 7,572
-     - 1.51 ps
+     - 1.72 ps
      - PASS
    * - TT
      - 7,572
-     - 1.23 ps
+     - 1.39 ps
      - PASS
    * - FF
      - 7,572
-     - 1.11 ps
+     - 1.24 ps
      - PASS
 
-These are ``make check-top-views`` on the routed top of release_build. In
+These are ``make check-top-views`` on the routed top of release_1_0. In
 a trial at SS with a tolerance of 1 ps, every arc further off was a clock
 to output arc, which the model read up to 1.5 ps early at the 10 fF load,
 between its table points of 5.76 and 11.52 fF. Every setup and hold arc
-agreed within 1 ps there.
+agreed within 1 ps there (a trial on release_build's top, not repeated).
 
 Clocks
 ------
@@ -226,7 +228,8 @@ Inside the block, the top's tree reaches each lane's ``core_clk`` pin
 earlier than the top's own registers by about the lane's insertion, and
 ``axi_clk`` is balanced to ``core_clk`` at the registers. The top's clock
 check (``make check-top-clock``) measures this with the SDC's derates at
-every corner, and passes in both modes at SS, TT and FF (release_build):
+every corner, and passes in both modes at SS, TT and FF (release_1_0, the
+functional mode's figures):
 
 .. list-table::
    :header-rows: 1
@@ -237,20 +240,20 @@ every corner, and passes in both modes at SS, TT and FF (release_build):
      - Port registers from the mean
      - Skew at the lanes' clock pins
    * - SS
-     - 419.6 to 476.0, mean 446.1
-     - 432.8 to 448.8, mean 439.6
-     - 29.9 ps (limit 45.5)
-     - 21.8 ps
+     - 405.7 to 461.0, mean 429.9
+     - 415.1 to 430.7, mean 421.1
+     - 27.5 ps (limit 45.5)
+     - 22.9 ps
    * - TT
-     - 312.0 to 364.0, mean 337.1
-     - 315.9 to 330.1, mean 321.8
-     - 26.8 ps
-     - 25.3 ps
+     - 296.5 to 345.5, mean 321.5
+     - 301.0 to 313.9, mean 306.1
+     - 25.0 ps
+     - 13.5 ps
    * - FF
-     - 247.1 to 302.4, mean 276.0
-     - 248.7 to 262.4, mean 254.1
-     - 29.0 ps
-     - 27.0 ps
+     - 233.2 to 284.8, mean 261.2
+     - 235.5 to 247.1, mean 240.2
+     - 28.0 ps
+     - 10.3 ps
 
 A chip's tree should balance both clock pins to the insertion of the top's
 model at each corner. Every port budget counts from the mean arrival at the
@@ -337,8 +340,8 @@ invert, because the kit's scan flop has only an inverted output, so a value
 comes out of ``scan_out`` inverted once for every flop that it passes. The
 reset synchronizers, three flops for each reset, are in no chain. The
 lengths are those of ``reports/scan_chains.txt`` of each level
-(release_build), and ``make check-scan-shift`` shifted every chain at its
-length in a gate-level simulation (release_build).
+(release_1_0), and ``make check-scan-shift`` shifted every chain at its
+length in a gate-level simulation (release_1_0).
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +437,7 @@ are obstructed for the block's full height. They are kept for a
 neighbour's buses, and no top wire or via uses them. The top's floorplan
 script places the obstructions, and the routed top's floorplan check
 counts 120 whole periods, each with 16 obstructed tracks (33.4% of the M7
-tracks), and no supply wire in them (release_build). A neighbour's bus may
+tracks), and no supply wire in them (release_1_0). A neighbour's bus may
 use those tracks across the whole block, over the lanes too, since the
 lanes route on M6 and below.
 
@@ -483,7 +486,7 @@ width lies under a pad, 567 points for VDD and 567 for VSS. They are
 committed in ``signoff/fgx_top_power.toml``, written by
 ``scripts/bump_sources.py`` from the routed top's DEF, and ``make
 check-power-sources`` fails when the committed points differ from the
-routed top's straps. It passed in release_build. A chip whose bumps sit
+routed top's straps. It passed in release_1_0. A chip whose bumps sit
 elsewhere must repeat the drop analysis with its own feed points.
 
 The static drop of 3% a rail is shared between the levels, because their
@@ -500,19 +503,19 @@ limits for each level's sign-off.
      - VSS
    * - lane, below its pins
      - 1.0%
-     - 0.42%
-     - 0.37%
+     - 0.28%
+     - 0.26%
    * - top, from the bumps
      - 2.0%
-     - 1.03%
-     - 1.25%
+     - 1.02%
+     - 1.33%
    * - sum
      - 3.0%
-     - 1.45%
-     - 1.62%
+     - 1.30%
+     - 1.59%
 
-The drops are sign-off's static analysis at TT (release_build), with
-sign-off's power of 35.3 mW for a lane and 291.4 mW for the block with its
+The drops are sign-off's static analysis at TT (release_1_0), with
+sign-off's power of 35.1 mW for a lane and 289.5 mW for the block with its
 lanes. Both power figures and all drops rest on the
 register file's typical-only view and are estimates.
 
@@ -540,25 +543,17 @@ a multiframe. It should trust CA only after the receiving group has run for
 a multiframe, because ``cal_ca`` reads as calendar A during a core reset. The
 interface does not state this last rule yet.
 
-Not signed off
---------------
+Sign-off
+--------
 
-The block is not signed off. In release_build the lane's sign-off reads
-SIGNOFF OPEN, with 28 checks passing and only the clock slew at TT open
-(13 of 3,337 clock pins over 60 ps, worst 116.4 ps). The top's read SIGNOFF
-FAIL at commit 487727d, on a scan output that had no pending row yet, and
-SIGNOFF OPEN at 6d379c4 with that row added: 26 checks passing, DRC, LVS,
-equivalence, IR drop and hold (+8.4 ps) among them, and open on slack,
-slew and the lane's verdict. What stands open is listed in ``signoff/pending`` with its figure:
-
-* The top's data slew at SS, 19 pins over 320 ps (worst 397.8 ps), on spans
-  across a lane row.
-* The lane's clock slew at TT, and in our own check one calendar clock pin
-  of the lane at 114 to 121 ps against the SDC's 100 ps.
-* The top's verdict on its lanes, which follows the lane's.
-
-The scan output that failed at 487727d is in functional mode, where the
-functional constraints now take the scan ports out of timing (Scan above).
-The views above come from the routed databases of release_build. A fix of
-any of these items changes the top's or the lane's layout, and ``make``
-then writes every view again.
+The block is signed off. In release_1_0, one ``make signoff`` from an empty
+build folder gave SIGNOFF PASS at the lane (29 checks) and at the top (30
+checks), and ``signoff run --release`` on that build reads SIGNOFF PASS at
+both levels, with nothing pending. Among the top's checks are DRC and LVS
+on the GDS with the lanes merged, equivalence, data slew (worst 291.0 ps
+at SS against 320 ps), setup (+23.8 ps) and hold (+8.3 ps) in both modes at
+every corner, the clocks' port skew, IR drop, and the lane's own verdict.
+What the sign-off leaves out, and what rests on estimates, is said above
+and in the README's open items. The views above come from the routed
+databases of release_1_0; a change of either level's layout makes
+``make`` write every view again.

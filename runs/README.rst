@@ -292,3 +292,13 @@ diagnosis and what followed.
      - 0
      - DRC clean; 0 after the third round
      - 2,711 cells, 69,584 lanes
+   * - release_1_0
+     - both
+     - 0c78ead (make signoff), f5b1c8c (--release)
+     - make signoff from an empty folder in one invocation, both levels to GDS with three ECO rounds at the top; SIGNOFF PASS at both levels there and in signoff run --release
+     - lane +12.3, top +23.8 (sign-off)
+     - 0
+     - lane +9.4, top +8.3 (sign-off)
+     - 0
+     - 0 (DRC clean at both levels)
+     - lane 2,449 cells; top 2,714 cells, 69,584 lanes

@@ -11,66 +11,60 @@ partitions (`fgx_lane`, ten 64x64 register-file macros each) and a top
 
 ![fgx_top routed, eight lanes in two rows of four](runs/fgx_top_route.png)
 
-The routed top above comes from the run record release_build (commit
-487727d). The routed lane (`runs/fgx_lane_final.png`) comes from the run
-record lane_trunk_split (commit 578faf2).
+The routed top above and the routed lane (`runs/fgx_lane_final.png`) come
+from the run record release_1_0.
 
 ## Status
 
-The lane is **signed off**; the design as a whole is **not**. The lane's
-tree stage now splits wide gated trunks and sizes leaf and trunk buffers
-before the branches are balanced (run record lane_trunk_split), and its
-`signoff run --record` at commit 578faf2 reads SIGNOFF PASS, 27 checks
-passing: clock-pin slew at TT 37.7 ps against 60 ps, setup +12.3 ps at SS,
-hold +9.4 ps at FF, IR drop 0.28% a rail, DRC and LVS clean. Our own
-clock-slew check of every pin of the tree passes there too (worst 84.8 ps
-at SS against the SDC's 100 ps), so its pending row is gone.
+**Release 1.0 is signed off at both levels.** It is commit f5b1c8c (tag
+`release-1.0`), at which `signoff run --release` passed at both levels on
+the build below; later commits add only records and documents. One `make signoff THREADS=8`
+in a fresh clone with an empty build folder and an empty HOME (run record
+release_1_0, started at commit 0c78ead, 03:45 to 08:17) rebuilt the lane
+and the top from synthesis to GDS, wrote the hand-off views and ran the
+sign-off and our own checks at both levels. In that invocation:
 
-The top's spans across a lane row take M7 at global route (run record
-top_m7_corners), and the top's detailed route can end clean there. A
-`make signoff THREADS=8` from an empty build folder (run record
-release_candidate, commits a73750c, 5a707d0 and 3b1f7ee, three
-invocations) rebuilt the lane, whose sign-off on that build reads SIGNOFF
-PASS with 29 checks and the same figures as lane_trunk_split, and built
-the top on that lane's views for the first time, through its first ECO
-round. That round repaired timing (setup +14.4 ps and hold +7.7 ps after
-extraction, from -71.4 ps and -1.5 ps), but its route ended on one router
-marker after three sessions, so the stage failed and the top was neither
-streamed nor signed off. Every marker of that build is the M6 enclosure of
-an M6-M7 via on an M7 track within 59 nm of an edge where M6 is
-obstructed, a lane's pin edge or the strip along its pinless edge (run
-record top_eco_pin_edges). The ECO now routes such markers again in a new
-session, at most twice (commit 3b1f7ee); a second route in the same
-session had stopped on DRT-0218. Their cause was in the guides, which led
-M7 along the lanes' side edges: with no M7 capacity in the global-route
-cells that straddle those edges (commit e60c4dc), the top's detailed route
-from the same tree ends clean (0 markers after 13 passes, 32 min at 8
-threads), with setup +1.9 ps and hold +4.3 ps at global route, and its
-first ECO round passes: 1,112 hold buffers, the one marker of its route
-(an M2 short in the middle channel) cleared in a second session, setup
-+20.3 ps and hold +5.0 ps after extraction. Its second round passes too
-(no marker, setup +20.3 ps, hold +9.0 ps); its stream and sign-off have
-not run. The top's last sign-off is still
-release_build's (commit 6d379c4, SIGNOFF OPEN with 26 checks passing, open
-on data slew: 19 pins over 320 ps at SS, worst 397.8 ps).
+- `signoff run` of the lane reads SIGNOFF PASS, 29 checks passing;
+- `signoff run` of the top reads SIGNOFF PASS, 30 checks passing;
+- every one of our own checks passes: flat timing (setup +32.1 ps,
+  hold +2.6 ps register to register), the top's timing models against the
+  routed top (within 1.72 ps), clock checks, floorplan checks, scan shift of
+  all 19 chains, four-state resets, the bad-input cases, both latencies at
+  the lane ports on RTL and the top's netlist, the bump feed points and the
+  withdrawn shape (E3) on every netlist, LEF, DEF, GDS and database of the
+  build; `make signoff` exited with status 0.
 
-- The ECO now routes only its own nets, with every other wire held
-  (run record eco_held_nets): the lane's ECO took 2 minutes for what took
-  59, and sign-off DRC passes on its result.
-- Our own checks on the new lane: the floorplan check passes, chains of
-  1,668 and 1,669 flops within the budget of 1,700, and the clock-slew check
-  at every corner (`make check-lane`).
-- Latencies are measured at the lane ports where the interface defines
-  them (`make check-latency`): marker to release 2 cycles and release to
-  data 5 cycles in all nine runs, E2 included, on RTL and on the release
-  build's top netlist.
-- Four-state reset simulation on the final netlists covers power-up, each
-  reset alone in mid-traffic and both together, and passes at both levels
-  on the release build's netlists.
-- The top's own timing model at SS, TT and FF is a hand-off view, checked
-  against the routed top's timing within 2 ps (release build).
+`signoff run --release` on that build then reads SIGNOFF PASS at both
+levels: the top at commit f5b1c8c (30 checks, 07:18 to 07:45) and the lane
+at f5b1c8c (29 checks, 07:45 to 07:53). The commits between 0c78ead and the
+release change no input of any stage (the stamps hold each stage's input
+content, and no stage was redone): the top's views check, the pending list,
+the top's recorded figures, the layout picture script and documents.
+runs/signoff.csv holds the top's figures of this build, written by
+`signoff run --record --only size,placement,routing,slack,exceptions` at
+51bc038 and `--only power` at f5b1c8c, and the lane's of lane_trunk_split,
+which this build's lane repeats; the release runs compared with it.
+signoff/pending is empty.
 
-Every miss stands in `signoff/pending` with its figure.
+What closed the top, which had last read SIGNOFF OPEN on 19 data-slew pins
+(release_build):
+
+- Spans across a lane row take M7 at global route, with repeaters at both
+  corners of each way round a lane (run record top_m7_corners).
+- The global-route cells that straddle a lane's pin edge get no M6
+  capacity, and those that straddle its side edges no M7 capacity: the
+  guides had led the router to M6-M7 vias whose M6 enclosure reached into
+  the lane's obstruction (run record top_eco_pin_edges). The top's
+  detailed route ends clean in 32 minutes.
+- The ECO runs a third round, the same as the second, on the second's
+  extraction: the second round's reroute had added 22% and 41% of
+  capacitance beside two unchanged spans, which read 332.9 and 330.5 ps at
+  sign-off (run record top_slew_round3). After the third round the worst
+  data pin reads 291.0 ps at SS in sign-off.
+- The top's sign-off configuration lists `scan_in` into the lanes as a
+  static crossing in the functional mode, where the scan ports are out of
+  timing; the lanes' Liberty views cannot show that `scan_en` = 0
+  deselects it, and the lane's own crossings check finds no crossing there.
 
 The RTL is frozen at commit 27e0a50 (Itzehoe-FGX specification,
 Verification). At freeze the outlines are:
@@ -82,30 +76,30 @@ Verification). At freeze the outlines are:
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 105,101 cells at synthesis (8 x 12,037 + 8,805), 146,926 placed at the end (8 x 15,361 + 24,038), no logic added to reach the estimate | lane_trunk_split (578faf2), release_build (487727d) |
-| Lane cells | at most 42,000 (planned 21,000) | 12,037 after synthesis | first_full_pass (7e0fcb1) |
-| Top cells of its own | at most 28,000 (planned 14,000) | 8,805 after synthesis, 24,038 placed at the end | release_build (487727d) |
-| Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | lane_trunk_split (578faf2) |
-| Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | lane_trunk_split (578faf2) |
-| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | lane_trunk_split (578faf2), `make check-lane` |
-| Core clock at SS, top | 909 ps | sign-off WNS -0.2 ps (scan_out[13] in functional mode) at 6d379c4; +23.8 ps with the scan ports out of functional timing (timing checks only, same layout), hold +8.4 ps; on the current flow, the flow's own extraction after the first ECO round reads +14.4 ps, hold +7.7 ps (not signed off) | release_build (487727d, 6d379c4), release_candidate (3b1f7ee) |
-| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps and 17 over 250 ps at global route (63 and 255 before); 6 over 320 ps and 54 over 250 ps at global route with no M7 capacity at the lanes' side edges; at the last sign-off 19 pins over 320 ps, worst 397.8 ps | top_m7_corners (fcdcfc8, `scripts/span_slew.tcl`), top_eco_pin_edges (e60c4dc), release_build (6d379c4) |
-| Flat timing | setup and hold across the hierarchy | setup +12.9 ps, hold +0.6 ps register to register | release_build (487727d), `make check-flat` |
+| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 105,101 cells at synthesis (8 x 12,037 + 8,805), 145,159 placed at the end (8 x 15,361 + 22,271), no logic added to reach the estimate | release_1_0 |
+| Lane cells | at most 42,000 (planned 21,000) | 12,037 after synthesis, 15,361 placed at the end | release_1_0 |
+| Top cells of its own | at most 28,000 (planned 14,000) | 8,805 after synthesis, 22,271 placed at the end | release_1_0 |
+| Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | release_1_0 (as lane_trunk_split) |
+| Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | release_1_0, `make check-lane` |
+| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | release_1_0, `make check-lane` |
+| Core clock at SS, top | 909 ps | sign-off WNS +23.8 ps (`s_axi_araddr[5]` to `s_axi_rdata[22]`), hold +8.3 ps at FF | release_1_0 |
+| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps, worst 291.0 ps in sign-off; on the flow's extraction 0 over 320 ps and 131 over 250 ps after the third ECO round (2 and 157 after the second) | release_1_0, top_slew_round3 (`scripts/span_slew.tcl`) |
+| Flat timing | setup and hold across the hierarchy | setup +32.1 ps at SS, hold +2.6 ps at FF, register to register | release_1_0, `make check-flat` |
 | Group throughput | 16 blocks a cycle | 16.0 | bench `test=workload` (f4bdde7) |
 | Lane throughput | 2 blocks a cycle | 2.0 | bench `test=workload` (f4bdde7) |
-| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency`, all nine runs, RTL and the release build's top netlist (3c75433) |
-| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency`, all nine runs, RTL and the release build's top netlist (3c75433) |
+| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0) |
+| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0) |
 | PHY add and remove under traffic (E2) | both latencies met, no block lost | passes in 17,041 cycles | bench `test=phy_add_remove` (f4bdde7) |
 | Skew tolerance | 328 ns planned | 352 ns by design at depth 320 | Itzehoe-FGX specification, Skew tolerance |
-| SLVT share | at most 35% of cells | lane 8.7%, top 2.2% | lane_trunk_split (578faf2), release_build (487727d) |
-| Lane utilization | 54% at start | 58.8% routed | lane_trunk_split (578faf2) |
-| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_build (487727d) |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.28% VDD, 0.26% VSS; top 1.03% VDD, 1.25% VSS | lane_trunk_split (578faf2), release_build (487727d) |
-| Power at TT | | lane 35.1 mW; top 291.4 mW with the lanes | lane_trunk_split (578faf2), release_build (487727d) |
-| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths | eco_stage, `make check-scan-shift` |
-| Reset with four-state logic | no control output unknown | passes at both levels: power-up, each reset alone in traffic, both together | release build's netlists, `make check-reset-x` (48ff523) |
-| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none | `make check-lane` |
-| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS (27 pass at 578faf2; 29 pass on the release candidate's lane, same figures); top OPEN at 6d379c4 (26 pass; slack, electrical, levels); on the current flow the top's first ECO round ends on one router marker, so it is not streamed or signed off | lane_trunk_split (578faf2), release_build (6d379c4), release_candidate (a73750c to 3b1f7ee) |
+| SLVT share | at most 35% of cells | lane 8.7%, top 2.3% | release_1_0 |
+| Lane utilization | 54% at start | 58.8% routed | release_1_0 |
+| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_0 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.28% VDD, 0.26% VSS; top 1.02% VDD, 1.33% VSS | release_1_0 |
+| Power at TT | | lane 35.1 mW; top 289.5 mW with the lanes (estimates: the register file's view is typical only) | release_1_0 |
+| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths on the final netlists | release_1_0, `make check-scan-shift` |
+| Reset with four-state logic | no control output unknown | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together | release_1_0, `make check-reset-x` |
+| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 2 DEF, 4 GDS, 3 LEF, 18 databases and 7 netlists of the build and hand-off folders | release_1_0, `scripts/find_withdrawn.py` in `make signoff` |
+| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 29 checks; top PASS, 30 checks; in `make signoff` and in `signoff run --release`, nothing pending | release_1_0 (0c78ead; --release at f5b1c8c) |
 
 The design is at `DESKEW_DEPTH` 320 with ten macros a lane rather than the
 estimate's 256 and eight: the skew margin grew to 45 entries once the
@@ -134,7 +128,14 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   bench catches 30 of 30 and 20 of 20 at the top and meets both bars at the
   lane; the lane's three survivors need a spacing of 0 or a join of a member,
   which the interface rules out.
-- The lane: SIGNOFF PASS (run record lane_trunk_split). Its clock tree puts
+- Release 1.0: one `make signoff` from an empty build folder, both levels
+  SIGNOFF PASS in it and in `signoff run --release` (run record
+  release_1_0), the hand-off views written from that build.
+- The top: SIGNOFF PASS, 30 checks, with no pending row: data slew, scan
+  outputs, hold, IR, DRC and LVS among them (run record release_1_0). Its
+  detailed route ends clean, and its ECO runs three rounds, each routing
+  only its own nets and what is near them.
+- The lane: SIGNOFF PASS (run records lane_trunk_split, release_1_0). Its clock tree puts
   every gate next to its registers, splits leaves to 20 um and wide gated
   trunks before balancing, places each buffer at its loads and sizes it to
   them; every pin of the tree stays under the SDC's 100 ps. The flow
@@ -166,33 +167,29 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 
 ### Open
 
-- The top on the current flow has not been through both ECO rounds,
-  stream and sign-off. The release candidate (3b1f7ee) stopped in its
-  first ECO round on one router marker: the M6 enclosure of an M6-M7 via
-  on an M7 track within 59 nm of an edge where M6 is obstructed (run record
-  top_eco_pin_edges). The new sessions moved such markers rather than
-  removing them, and obstructing V6 along the edges did not stop the
-  router from taking such a via. With no M7 capacity at the lanes' side
-  edges (e60c4dc) the detailed route is clean and the first ECO round
-  passes (setup +20.3 ps, hold +5.0 ps after 1,112 hold buffers; 45 span
-  drivers still over the round's slew aim, and 6 data pins over 320 ps at
-  global route), as does the second (no marker, setup +20.3 ps, hold
-  +9.0 ps); its stream and sign-off have not run. So the
-  top has no routed slew figure on the new flow, and its last sign-off
-  (release_build, 6d379c4) is OPEN on data slew (19 pins over 320 ps at
-  SS, worst 397.8 ps).
-- On the route of top_m7_corners, the AXI read path from `s_axi_araddr`
-  to `s_axi_rdata` through two corner repeaters read -59.8 ps after
-  extraction against +0.3 ps at global route; the ECO's sizing took it to
-  +15.3 ps. Global route's estimate is optimistic on such long nets.
+- The top's ECO takes three rounds, each routing again the nets near what
+  it changed (run record top_slew_round3). A round's reroute can add
+  capacitance beside a span that it did not change; the third round left
+  none over 320 ps here, but nothing after it checks for that but
+  sign-off.
+- Global route's estimate is optimistic on long nets: on the route of
+  top_m7_corners the AXI read path read +0.3 ps there and -59.8 ps after
+  extraction, which the ECO's sizing repaired. Corner repeaters add about
+  100 ps to connections that go round a lane.
 - The lane's calendar gates stay in one cluster at a macro's end; the worst
   pin of the tree keeps 15 ps to the SDC's 100 ps at SS.
 - After an ECO the database holds pin access only for the pins the router
   worked out; a later plain `detailed_route` on it could stop on DRT-1231
   (every ECO round clears and rebuilds the catalog).
-- `make signoff` has not yet run to its end in one invocation from an empty
-  build folder; no release has been made. The release candidate took three
-  invocations and stopped in the top's first ECO round.
+- DRT-0218, on which a second detailed route in one session stopped, is the
+  router's guide check ("Guide is not connected to design": a net's guides
+  do not join its pins even after a retry), as read in a public copy of
+  the router's source, not the installed build's. Why the second route's
+  guides no longer joined that net's pins was not traced; the ECO routes
+  again in a new session instead.
+- The recipes of the top's second and third ECO rounds in `flow/top.mk`
+  repeat each other line for line (the `duplicates` tool lists them); they
+  were left as they ran in the release.
 - The sign-off's own latency figures remain the port sum split by design
   values, since its bench may not reach inside the design; `make
   check-latency` carries the measurement.
@@ -206,8 +203,11 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   top in the flow's SDC only. The sign-off modes hold them by case analysis,
   and the scan shift bench asserts that they change only in 10 ns shift
   cycles at least two core periods before a clock edge. The functional
-  false paths on the scan ports rest on the integration rule that scan
-  ports are used only in shift.
+  false paths on the scan ports, and the static crossing from `scan_in`
+  into the lanes in the top's sign-off configuration, rest on the
+  integration rule that scan ports are used only in shift.
+- Every power, IR-drop and register-file timing figure rests on the
+  register file's typical-only view and is an estimate.
 
 ## Use
 
@@ -230,15 +230,13 @@ global placement with the floorplan, scan and withdrawn-shape checks, and
 `make` rebuilds both levels to GDS and collects the hand-off views in
 `build/handoff`. `make signoff` does the same, then runs `signoff run` at
 both levels and the project's own checks, and fails at the end on any miss.
-It took about four and a quarter hours at 8 threads in the run record
-release_build (the lane 2 h 15 min, the top 1 h 12 min, sign-off and our
-checks 45 min), most of it in detailed routing and the ECO's routing at
-both levels. Since then the ECO routes only its own nets: the lane's took
-2 minutes at 4 threads in eco_held_nets, and the top's first round about 38
-minutes at 8 threads in release_candidate, whose detailed route took 63
-minutes. The lane's detailed route took 80 minutes at 8 threads there.
-Where the ECO's route ends on markers of its own, `flow/lib/eco_sessions.sh`
-runs it again in a new session, at most twice. Other targets: `make lane-place`, `make top-place`,
+It took 4 h 32 min at 8 threads in the run record release_1_0: the lane 1 h
+27 min (80 min of it in detailed route), the top 1 h 57 min (detailed route
+32 min, the ECO's three rounds 37, 22 and 14 min), sign-off 31 min and our
+checks 37 min. Where the ECO's route ends on markers of its own,
+`flow/lib/eco_sessions.sh` runs it again in a new session, at most twice.
+`make top-final-image lane-final-image` draws the routed pictures.
+Other targets: `make lane-place`, `make top-place`,
 `make synth-study`, `make model`, `make check-flat`, `make
 check-scan-shift`, `make check-reset-x`, `make gatesim-cases`, `make
 check-latency`, `make check-latency-gates`, `make check-top-final`, `make
