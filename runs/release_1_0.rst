@@ -20,6 +20,13 @@ None of these commits changes an input of any stage: the stamps hold the
 content of every stage's inputs, and no stage was redone. The make rules
 themselves had been read at the start, at 0c78ead.
 
+Two earlier starts were stopped on purpose. One at 3408524 (02:57) was
+left to run as a fallback while the third ECO round was tried, and was
+stopped at 04:13 in the lane's detailed route, once the trial had passed
+(run record top_slew_round3). One at d62593e (03:37) was stopped at 03:44,
+in the lane's synthesis, when the third round's first trial stopped on the
+repeaters' names; the fix is 0c78ead.
+
 Times
 -----
 
