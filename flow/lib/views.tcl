@@ -89,4 +89,44 @@ if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
   }
   close $model
 }
+
+# Supply pins. write_timing_model gives VDD and VSS as plain inputs, which a
+# chip's timer takes for signals, so they are rewritten as supply pins at the
+# corner's voltage, and every signal pin names them as its supplies.
+set model [open $view_dir/${design}_$corner.lib.tmp]
+set lines [split [read -nonewline $model] "\n"]
+close $model
+set supplies {VDD primary_power VSS primary_ground}
+set supply_pins 0
+set skip 0
+set out {}
+foreach line $lines {
+  if {$skip} {
+    if {[regexp {^\s*\}\s*$} $line]} { set skip 0 }
+    continue
+  }
+  if {[regexp {^(\s*)nom_voltage\s*:\s*([0-9.]+);} $line -> indent voltage]} {
+    lappend out $line "${indent}voltage_map (VDD, $voltage);" "${indent}voltage_map (VSS, 0.0);"
+    continue
+  }
+  if {[regexp {^(\s*)pin\("(VDD|VSS)"\)\s*\{\s*$} $line -> indent supply]} {
+    lappend out "${indent}pg_pin(\"$supply\") {" "${indent}  voltage_name : $supply;" \
+      "${indent}  pg_type : [dict get $supplies $supply];" "${indent}}"
+    incr supply_pins
+    set skip 1
+    continue
+  }
+  lappend out $line
+  if {[regexp {^(\s*)pin\("[^"]+"\)\s*\{\s*$} $line -> indent]} {
+    lappend out "${indent}  related_power_pin : VDD;" "${indent}  related_ground_pin : VSS;"
+  }
+}
+if {$supply_pins != 2 || ![info exists voltage]} {
+  error "$design $corner model: $supply_pins of 2 supply pins and [expr {[info exists voltage] ? {a} : {no}}] nominal voltage found"
+}
+set model [open $view_dir/${design}_$corner.lib.tmp w]
+puts $model [join $out "\n"]
+close $model
+puts "[string totitle $corner] view: supply pins VDD at $voltage V and VSS"
+
 file rename -force $view_dir/${design}_$corner.lib.tmp $view_dir/${design}_$corner.lib
