@@ -151,20 +151,33 @@ $(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/6_1_fill.stamp
 $(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/6_1_fill.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib
 	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_sessions.sh flow/lib/top_clock.tcl flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl)
 
-# A second round starts from the first's routed and extracted result. In
-# the first, the clock leaves' new gates and wires moved the capture clock
-# of some PCS-stage registers after hold had been repaired on the old
-# parasitics, and 38 endpoints came out up to 19.5 ps short at FF. The
-# second round (ECO_ROUND=2) changes no clock, and gives the spans that
-# are still slow a repeater (flow/fgx_top/eco.tcl). The second round routes
-# some 2,800 nets again, and in the release candidate's tree the new wires
-# that came to run beside two spans raised their capacitance by 22% and
-# 41% on unchanged routes: 277.6 to 332.9 ps and 217.2 to 330.5 ps at SS,
-# over the 320 ps limit at sign-off. A third round (ECO_ROUND=3), the same
-# as the second, repairs what the second round's extraction shows, and
-# routes only the nets near what it changes.
-TOP_ECO2 := $(TOP_BUILD)/eco_round2
-TOP_ECO3 := $(TOP_BUILD)/eco_round3
+# Every round after the first starts from the one before, routed and
+# extracted. In the first, the clock leaves' new gates and wires moved the
+# capture clock of some PCS-stage registers after hold had been repaired on
+# the old parasitics, and 38 endpoints came out up to 19.5 ps short at FF.
+# The later rounds (ECO_ROUND 2 and on) change no clock, and give the spans
+# that are still slow a repeater (flow/fgx_top/eco.tcl). The second round
+# routes some 2,800 nets again, and in the release candidate's tree the new
+# wires that came to run beside two spans raised their capacitance by 22%
+# and 41% on unchanged routes: 277.6 to 332.9 ps and 217.2 to 330.5 ps at SS,
+# over the 320 ps limit at sign-off. The third round repairs what the
+# second's extraction shows, and routes only the nets near what it changes.
+TOP_ECO_ROUNDS := 3
+TOP_ECO_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \
+  reports/6_final.timing.txt reports/6_final.internal.txt
+
+define top_eco_round
+	@echo "ECO round $(1) of fgx_top"
+	@rm -rf $(TOP_BUILD)/eco_round$(1) && mkdir -p $(TOP_BUILD)/eco_round$(1)/reports $(TOP_BUILD)/eco_round$(1)/logs
+	@cp $(TOP_BUILD)/macros.tcl $(TOP_BUILD)/eco_round$(1)/
+	@cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco_round$(1)/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/eco_round$(1)/6_1_fill.spef
+	@/usr/bin/time -f "6_final_round$(1): %e s" -o $(TOP_BUILD)/reports/6_final_round$(1).time \
+	  env $(TOP_ENV) BUILD_DIR=$(TOP_BUILD)/eco_round$(1) ECO_ROUND=$(1) flow/lib/eco_sessions.sh $(OPENROAD) \
+	  > $(TOP_BUILD)/logs/6_final_round$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_final_round$(1).log; exit 1; }
+	@$(call TOP_SUMMARY,6_final_round$(1))
+	@for file in $(TOP_ECO_FILES); do mv $(TOP_BUILD)/eco_round$(1)/$$file $(TOP_BUILD)/$$file; done
+
+endef
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	@echo "ECO of fgx_top on $(TOP_LANE_VIEWS)"
@@ -172,26 +185,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	  env $(TOP_ENV) flow/lib/eco_sessions.sh $(OPENROAD) > $(TOP_BUILD)/logs/6_final.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/6_final.log; exit 1; }
 	@$(call TOP_SUMMARY,6_final)
-	@echo "second ECO round of fgx_top"
-	@rm -rf $(TOP_ECO2) && mkdir -p $(TOP_ECO2)/reports $(TOP_ECO2)/logs
-	@cp $(TOP_BUILD)/macros.tcl $(TOP_ECO2)/
-	@cp $(TOP_BUILD)/6_final.odb $(TOP_ECO2)/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_ECO2)/6_1_fill.spef
-	@/usr/bin/time -f "6_final_round2: %e s" -o $(TOP_BUILD)/reports/6_final_round2.time \
-	  env $(TOP_ENV) BUILD_DIR=$(TOP_ECO2) ECO_ROUND=2 flow/lib/eco_sessions.sh $(OPENROAD) > $(TOP_BUILD)/logs/6_final_round2.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/6_final_round2.log; exit 1; }
-	@$(call TOP_SUMMARY,6_final_round2)
-	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \
-	  reports/6_final.timing.txt reports/6_final.internal.txt; do mv $(TOP_ECO2)/$$file $(TOP_BUILD)/$$file; done
-	@echo "third ECO round of fgx_top"
-	@rm -rf $(TOP_ECO3) && mkdir -p $(TOP_ECO3)/reports $(TOP_ECO3)/logs
-	@cp $(TOP_BUILD)/macros.tcl $(TOP_ECO3)/
-	@cp $(TOP_BUILD)/6_final.odb $(TOP_ECO3)/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_ECO3)/6_1_fill.spef
-	@/usr/bin/time -f "6_final_round3: %e s" -o $(TOP_BUILD)/reports/6_final_round3.time \
-	  env $(TOP_ENV) BUILD_DIR=$(TOP_ECO3) ECO_ROUND=3 flow/lib/eco_sessions.sh $(OPENROAD) > $(TOP_BUILD)/logs/6_final_round3.log 2>&1 \
-	  || { tail -20 $(TOP_BUILD)/logs/6_final_round3.log; exit 1; }
-	@$(call TOP_SUMMARY,6_final_round3)
-	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \
-	  reports/6_final.timing.txt reports/6_final.internal.txt; do mv $(TOP_ECO3)/$$file $(TOP_BUILD)/$$file; done
+	$(foreach round,$(wordlist 2,$(TOP_ECO_ROUNDS),1 2 3 4 5 6 7 8 9),$(call top_eco_round,$(round)))
 
 # Stream with the lane's own layout as its cell. The kit's register file
 # has no layout, so its cell is allowed to stay empty. The lane's files are
