@@ -16,8 +16,7 @@ from the run record release_1_0.
 
 ## Status
 
-**Release 1.0 is signed off at both levels.** It is commit f5b1c8c (tag
-`release-1.0`), at which `signoff run --release` passed at both levels on
+**Release 1.0 is signed off at both levels.** It is commit f5b1c8c, at which `signoff run --release` passed at both levels on
 the build below; later commits add only records and documents. One `make signoff THREADS=8`
 in a fresh clone with an empty build folder and an empty HOME (run record
 release_1_0, started at commit 0c78ead, 03:45 to 08:17) rebuilt the lane
