@@ -16,6 +16,7 @@ all: handoff
 -include flow/flat.mk
 -include flow/gatesim.mk
 -include flow/bench.mk
+-include flow/abstract.mk
 
 # CI: benches, latencies at the lane ports, early constraints, the lane
 # through global placement and own checks
@@ -41,7 +42,7 @@ test-model:
 # and the pin orders
 HANDOFF := build/handoff
 LANE_VIEW_FILES := $(addprefix build/fgx_lane/views/fgx_lane,.lef .v .sdc _slow.lib _typical.lib _fast.lib)
-TOP_VIEW_FILES := $(addprefix build/fgx_top/views/fgx_top,_slow.lib _typical.lib _fast.lib)
+TOP_VIEW_FILES := $(addprefix build/fgx_top/views/fgx_top,.lef _slow.lib _typical.lib _fast.lib)
 MODE_SDC_FILES := $(addprefix build/fgx_lane/views/fgx_lane,_func.sdc _shift.sdc) \
   $(addprefix build/fgx_top/views/fgx_top,_func.sdc _shift.sdc)
 
@@ -54,14 +55,14 @@ handoff: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(MODE_SDC_FILES) build/fgx_lane/6
 	cp build/fgx_top/6_final.gds $(HANDOFF)/fgx_top.gds
 	cp build/fgx_top/6_final.spef $(HANDOFF)/fgx_top.spef
 	cp $(MODE_SDC_FILES) pins/fgx_lane.pins pins/fgx_top.pins $(HANDOFF)/
-	echo "read_db build/fgx_top/6_final.odb; write_verilog $(HANDOFF)/fgx_top.v; write_abstract_lef -bloat_occupied_layers $(HANDOFF)/fgx_top.lef" \
+	echo "read_db build/fgx_top/6_final.odb; write_verilog $(HANDOFF)/fgx_top.v" \
 	  | openroad -no_init -no_splash -threads $(THREADS) -exit
 	@ls -l $(HANDOFF)
 
 # Every level rebuilt to GDS, the sign-off command at each, then the
 # project's own checks. Every step runs; any failure fails the target.
-OWN_CHECKS := check-lane check-top-final check-top-clock check-top-views check-flat check-scan-shift check-reset-x \
-  gatesim-cases check-latency check-latency-gates check-power-sources
+OWN_CHECKS := check-lane check-top-final check-top-clock check-top-views check-top-abstract check-neighbour-bus \
+  check-flat check-scan-shift check-reset-x gatesim-cases check-latency check-latency-gates check-power-sources
 
 signoff: handoff
 	@status=0; \
