@@ -53,7 +53,8 @@ check-reset-x: $(GATESIM_CELLS)
 # Each check on a bad input must fail with the line it is meant to print.
 # A sed that matches nothing in the current netlist fails the case. The
 # s_axi_rvalid mutant must also pass the power-up case, since only a reset
-# in mid-traffic is meant to show it.
+# in mid-traffic is meant to show it. The floating data flops must fail on
+# the data judgement alone, so those runs must count exactly one failure.
 GATESIM_CASES := $(GATESIM)/cases
 
 gatesim-cases: $(GATESIM_CELLS)
@@ -102,5 +103,21 @@ gatesim-cases: $(GATESIM_CELLS)
 	    $(RESET_X) --level fgx_top --lane-netlist $(GATESIM_LANE_NETLIST) --top-netlist $(GATESIM_CASES)/unreset_rvalid.v \
 	    --last-case axi_reset --work $(GATESIM_CASES)/unreset_rvalid_sim; \
 	fi; \
+	if mutate unknown_lane_data $(GATESIM_LANE_NETLIST); then \
+	  expect_fail unknown_lane_data '^FAIL reset_x fgx_lane lane_reset: cli_block unknown behind cli_valid at [0-9]+ ps \(1 bits\)' \
+	    '^reset_x fgx_lane: 1 failures' -- \
+	    $(RESET_X) --level fgx_lane --lane-netlist $(GATESIM_CASES)/unknown_lane_data.v \
+	    --work $(GATESIM_CASES)/unknown_lane_data_sim; \
+	fi; \
+	if mutate unknown_data $(GATESIM_TOP_NETLIST); then \
+	  expect_fail unknown_data '^PASS reset_x fgx_top power_up: ' \
+	    '^FAIL reset_x fgx_top axi_reset: client_block unknown behind client_valid\[15\] at [0-9]+ ps \(1 bits\)' \
+	    '^reset_x fgx_top: 1 failures' -- \
+	    $(RESET_X) --level fgx_top --lane-netlist $(GATESIM_LANE_NETLIST) --top-netlist $(GATESIM_CASES)/unknown_data.v \
+	    --last-case axi_reset --work $(GATESIM_CASES)/unknown_data_sim; \
+	fi; \
+	expect_fail no_traffic '^FAIL reset_x fgx_lane lane_reset: cli_valid never high, so no data behind it was judged' -- \
+	  $(RESET_X) --level fgx_lane --lane-netlist $(GATESIM_LANE_NETLIST) --plusarg no_traffic \
+	  --work $(GATESIM_CASES)/no_traffic_sim; \
 	echo "gatesim cases: $$passed passed, $$failed failed"; \
 	test $$failed = 0

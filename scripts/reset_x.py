@@ -25,10 +25,11 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--last-case", help="end the run after this case")
+    parser.add_argument("--plusarg", action="append", default=[], help="bench option, such as no_traffic")
     args = parser.parse_args()
 
     cases = CASES[args.level]
-    plusargs = []
+    plusargs = list(args.plusarg)
     if args.last_case:
         if args.last_case not in cases:
             print(f"FAIL reset_x {args.level}: no case {args.last_case}, the cases are {' '.join(cases)}")
@@ -54,13 +55,17 @@ def main():
         return 1
 
     for line in lines:
-        if line.startswith(("PASS reset_x", "FAIL reset_x", f"reset_x {args.level}:")):
+        if line.startswith(("PASS reset_x", "FAIL reset_x", f"reset_x {args.level}:", f"reset_x {args.level} ")):
             print(line)
 
-    # Every case ends in a PASS line or has printed its failures
+    # Every case reports its data judgement and ends in a PASS line or has
+    # printed its failures
     status = 0
     for case in cases:
         prefix = f"reset_x {args.level} {case}:"
+        if not any(line.startswith(prefix + " data judged behind ") for line in lines):
+            print(f"FAIL {prefix} the bench printed no data judgement (log {args.work}/sim.log)")
+            status = 1
         if any(line.startswith("FAIL " + prefix) for line in lines):
             status = 1
         elif not any(line.startswith("PASS " + prefix) for line in lines):

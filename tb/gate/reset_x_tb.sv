@@ -70,6 +70,10 @@ module reset_x_tb;
   bit stream_on [LANES];
   longint stream_position [LANES];
 
+  // The no_traffic bad input keeps the streams off, so the cases that need
+  // traffic must fail
+  bit no_traffic = $test$plusargs("no_traffic");
+
   // Skews of one block put the multiframe start in block 1 of the same
   // word, so that every lane joins at the group start. A lane a word later
   // would not hold the start and would join a multiframe later.
@@ -120,6 +124,8 @@ module reset_x_tb;
   // has frame lock when the start arrives
   task automatic start_streams(int lanes);
     longint first;
+    if (no_traffic)
+      return;
     first = (longint'(core_edges / MULTIFRAME_WORDS + 2) * 32 - 4) * FRAME_BLOCKS;
     for (int lane = 0; lane < lanes; lane++) begin
       stream_position[lane] = first - lane_skew(lane);
@@ -183,9 +189,11 @@ module reset_x_tb;
   bit traffic_reported = 1'b0;
 
 `ifdef GATESIM_TOP
-  localparam int TRAFFIC_LANES = 4;
-  localparam logic [7:0] TRAFFIC_LANE_ENABLE = 8'h0F;
-  localparam logic [15:0] TRAFFIC_CLIENT_VALID = 16'h00FF;
+  // Traffic runs on every lane, so that the data of every client lane is
+  // judged behind its valid
+  localparam int TRAFFIC_LANES = 8;
+  localparam logic [7:0] TRAFFIC_LANE_ENABLE = 8'hFF;
+  localparam logic [15:0] TRAFFIC_CLIENT_VALID = 16'hFFFF;
 
   logic core_rst_n = 1'b0;
   logic axi_aresetn = 1'b0;
@@ -294,8 +302,78 @@ module reset_x_tb;
     return client_valid === TRAFFIC_CLIENT_VALID;
   endfunction
 
-  localparam int DATA_BITS = 1056 + 256 + 128 + 32;
-  wire [DATA_BITS-1:0] data_outputs = {client_block, client_id, client_slot, s_axi_rdata};
+  // Data outputs in groups, each behind one valid bit. Client lane j has
+  // its block, client number and slot behind client_valid[j]. Read data
+  // and response wait on s_axi_rvalid, the write response on s_axi_bvalid.
+  // cal_ca and cal_in_use are status and judged as controls, and scan_out
+  // is left out, since it carries chain data only in shift.
+  localparam int CLIENT_LANES = 16;
+  localparam int DATA_GROUPS = 3 * CLIENT_LANES + 3;
+  localparam int DATA_WIDTH = 66;
+  localparam int DATA_BITS = CLIENT_LANES * (66 + 16 + 8) + 32 + 2 + 2;
+  localparam int VALID_BITS = CLIENT_LANES + 2;
+  localparam int VALID_SIGNALS = 3;
+  wire [VALID_BITS-1:0] valid_bits = {s_axi_bvalid, s_axi_rvalid, client_valid};
+
+  function automatic string data_name(int group);
+    if (group < 3 * CLIENT_LANES)
+      case (group / CLIENT_LANES)
+        0: return "client_block";
+        1: return "client_id";
+        default: return "client_slot";
+      endcase
+    case (group - 3 * CLIENT_LANES)
+      0: return "s_axi_rdata";
+      1: return "s_axi_rresp";
+      default: return "s_axi_bresp";
+    endcase
+  endfunction
+
+  function automatic logic [DATA_WIDTH-1:0] data_value(int group);
+    int lane;
+    lane = group % CLIENT_LANES;
+    if (group < CLIENT_LANES)
+      return client_block[66*lane +: 66];
+    if (group < 2 * CLIENT_LANES)
+      return {50'd0, client_id[16*lane +: 16]};
+    if (group < 3 * CLIENT_LANES)
+      return {58'd0, client_slot[8*lane +: 8]};
+    case (group - 3 * CLIENT_LANES)
+      0: return {34'd0, s_axi_rdata};
+      1: return {64'd0, s_axi_rresp};
+      default: return {64'd0, s_axi_bresp};
+    endcase
+  endfunction
+
+  function automatic int data_valid_bit(int group);
+    if (group < 3 * CLIENT_LANES)
+      return group % CLIENT_LANES;
+    return (group == 3 * CLIENT_LANES + 2) ? CLIENT_LANES + 1 : CLIENT_LANES;
+  endfunction
+
+  function automatic string valid_bit_name(int index);
+    if (index < CLIENT_LANES)
+      return $sformatf("client_valid[%0d]", index);
+    return (index == CLIENT_LANES) ? "s_axi_rvalid" : "s_axi_bvalid";
+  endfunction
+
+  function automatic int valid_signal(int index);
+    return (index < CLIENT_LANES) ? 0 : index - CLIENT_LANES + 1;
+  endfunction
+
+  function automatic bit valid_on_axi(int index);
+    return index >= CLIENT_LANES;
+  endfunction
+
+  // Valids each case must raise. The core reset alone sees a read and no
+  // write.
+  function automatic logic [VALID_BITS-1:0] expected_valids(string name);
+    if (name == "power_up")
+      return {2'b11, 16'h0000};
+    if (name == "core_reset")
+      return {2'b01, TRAFFIC_CLIENT_VALID};
+    return {2'b11, TRAFFIC_CLIENT_VALID};
+  endfunction
 
   // Register map
   localparam logic [15:0] ADDRESS_ID = 16'h0000;
@@ -535,7 +613,7 @@ module reset_x_tb;
       @(negedge core_clk);
     finish_case("after both resets with idle PCS input");
 
-    // Traffic on four lanes, then the AXI reset alone. The core takes the
+    // Traffic on every lane, then the AXI reset alone. The core takes the
     // spacing only while no lane is enabled. The members keep going through
     // the reset, because LANE_EN is written again long before the next group
     // boundary.
@@ -573,17 +651,31 @@ module reset_x_tb;
     finish_case($sformatf("traffic on %0d lanes before the reset and again %0d cycles after it",
                           TRAFFIC_LANES, core_edges - 16 - rise_edge[0]));
 
-    // Both resets together in mid-traffic
+    // Both resets together in mid-traffic. The streams restart four frames
+    // before a multiframe start once the core reset has reached the lanes,
+    // so that the group restarts within a few frames instead of a
+    // multiframe later.
     start_case("both_resets");
     traffic_expected = 1'b1;
     repeat (32) @(posedge core_clk);
     traffic_expected = 1'b0;
-    reset_with_responses_held(1'b1);
+    fork
+      reset_with_responses_held(1'b1);
+      begin
+        wait (core_rst_n === 1'b0);
+        repeat (8) @(posedge core_clk);
+        start_streams(TRAFFIC_LANES);
+      end
+    join
     access_after_axi_reset(8'h00);
     read_register(ADDRESS_SPACING, SPACING_N, "OH_SPACING written after both resets");
-    repeat (CHECK_CYCLES) @(posedge core_clk);
-    finish_case($sformatf("PCS traffic on from the first cycle after core_rst_n rose, first read after axi_aresetn rose taken at axi_clk edge %0d",
-                          first_accept_edge));
+    write_register(ADDRESS_LANE_ENABLE, TRAFFIC_LANE_ENABLE, "LANE_EN after both resets");
+    wait_traffic(MULTIFRAME_WORDS + 200, "group restart after both resets");
+    traffic_expected = 1'b1;
+    repeat (64) @(posedge core_clk);
+    traffic_expected = 1'b0;
+    finish_case($sformatf("PCS traffic on from the first cycle after core_rst_n rose and on %0d lanes again %0d cycles after it, first read after axi_aresetn rose taken at axi_clk edge %0d",
+                          TRAFFIC_LANES, core_edges - 64 - rise_edge[0], first_accept_edge));
   endtask
 
 `else
@@ -695,8 +787,51 @@ module reset_x_tb;
     return cli_valid === 1'b1;
   endfunction
 
+  // Data outputs behind cli_valid. aln_mf, aln_fill and the status bits
+  // are judged as controls, since each of them must be known in every
+  // cycle (aln_fill reads 0 while the lane is not a member).
+  localparam int DATA_GROUPS = 3;
+  localparam int DATA_WIDTH = 132;
   localparam int DATA_BITS = 132 + 32 + 16;
-  wire [DATA_BITS-1:0] data_outputs = {cli_block, cli_client, cli_slot};
+  localparam int VALID_BITS = 1;
+  localparam int VALID_SIGNALS = 1;
+  wire [VALID_BITS-1:0] valid_bits = cli_valid;
+
+  function automatic string data_name(int group);
+    case (group)
+      0: return "cli_block";
+      1: return "cli_client";
+      default: return "cli_slot";
+    endcase
+  endfunction
+
+  function automatic logic [DATA_WIDTH-1:0] data_value(int group);
+    case (group)
+      0: return cli_block;
+      1: return {100'd0, cli_client};
+      default: return {116'd0, cli_slot};
+    endcase
+  endfunction
+
+  function automatic int data_valid_bit(int group);
+    return 0;
+  endfunction
+
+  function automatic string valid_bit_name(int index);
+    return "cli_valid";
+  endfunction
+
+  function automatic int valid_signal(int index);
+    return 0;
+  endfunction
+
+  function automatic bit valid_on_axi(int index);
+    return 1'b0;
+  endfunction
+
+  function automatic logic [VALID_BITS-1:0] expected_valids(string name);
+    return (name == "lane_reset") ? 1'b1 : 1'b0;
+  endfunction
 
   // The top's core reset reaches lane_rst_n from a register, so the lane
   // gets the core reset's minimum length
@@ -793,12 +928,24 @@ module reset_x_tb;
   endtask
 `endif
 
-  function automatic int data_unknowns();
+  function automatic int unknown_bits(logic [DATA_WIDTH-1:0] value);
     int count;
     count = 0;
-    for (int index = 0; index < DATA_BITS; index++)
-      if (data_outputs[index] !== 1'b0 && data_outputs[index] !== 1'b1)
+    if ((^value) !== 1'bx)
+      return 0;
+    for (int index = 0; index < DATA_WIDTH; index++)
+      if (value[index] !== 1'b0 && value[index] !== 1'b1)
         count++;
+    return count;
+  endfunction
+
+  // Unknown bits behind a valid that is not 1, which are allowed
+  function automatic int unjudged_unknowns();
+    int count;
+    count = 0;
+    for (int group = 0; group < DATA_GROUPS; group++)
+      if (valid_bits[data_valid_bit(group)] !== 1'b1)
+        count += unknown_bits(data_value(group));
     return count;
   endfunction
 
@@ -810,6 +957,25 @@ module reset_x_tb;
   bit reported [0:CONTROLS-1];
   bit first_sample = 1'b1;
 
+  // Data judgement counts and reports, cleared with each case
+  bit data_reported [0:DATA_GROUPS-1];
+  int judged_cycles [0:VALID_SIGNALS-1];
+  int judged_bit_cycles [0:VALID_BITS-1];
+  logic [VALID_BITS-1:0] valid_high_seen;
+
+  function automatic string judged_summary();
+`ifdef GATESIM_TOP
+    int lane_cycles;
+    lane_cycles = 0;
+    for (int index = 0; index < CLIENT_LANES; index++)
+      lane_cycles += judged_bit_cycles[index];
+    return $sformatf("client_valid in %0d core cycles (%0d client lane cycles), s_axi_rvalid in %0d axi_clk cycles and s_axi_bvalid in %0d axi_clk cycles",
+                     judged_cycles[0], lane_cycles, judged_cycles[1], judged_cycles[2]);
+`else
+    return $sformatf("cli_valid in %0d core cycles", judged_cycles[0]);
+`endif
+  endfunction
+
   task automatic start_case(string name);
     case_name = name;
     case_failures = 0;
@@ -817,9 +983,27 @@ module reset_x_tb;
     traffic_reported = 1'b0;
     for (int index = 0; index < CONTROLS; index++)
       reported[index] = 1'b0;
+    for (int group = 0; group < DATA_GROUPS; group++)
+      data_reported[group] = 1'b0;
+    for (int index = 0; index < VALID_SIGNALS; index++)
+      judged_cycles[index] = 0;
+    for (int index = 0; index < VALID_BITS; index++)
+      judged_bit_cycles[index] = 0;
+    valid_high_seen = '0;
   endtask
 
   task automatic finish_case(string detail);
+    logic [VALID_BITS-1:0] missing;
+    string names;
+    missing = expected_valids(case_name) & ~valid_high_seen;
+    if (missing != '0) begin
+      names = "";
+      for (int index = 0; index < VALID_BITS; index++)
+        if (missing[index])
+          names = {names, (names == "") ? "" : " ", valid_bit_name(index)};
+      fail($sformatf("%s never high, so no data behind it was judged", names));
+    end
+    $display("reset_x %s %s: data judged behind %s", LEVEL, case_name, judged_summary());
     if (case_failures == 0)
       $display("PASS reset_x %s %s: %0d control outputs known in each of %0d core cycles and at their reset values while a reset held, %s",
                LEVEL, case_name, CONTROLS, core_edges - case_start, detail);
@@ -828,7 +1012,8 @@ module reset_x_tb;
   endtask
 
   task automatic finish_run();
-    $display("reset_x %s: %0d of %0d data output bits unknown at the end (not judged)", LEVEL, data_unknowns(), DATA_BITS);
+    $display("reset_x %s: %0d of %0d data output bits unknown behind a low valid at the end (not judged)", LEVEL,
+             unjudged_unknowns(), DATA_BITS);
     $display("reset_x %s: %0d failures", LEVEL, failures);
     $finish;
   endtask
@@ -860,6 +1045,41 @@ module reset_x_tb;
     if (first_sample)
       $display("reset_x %s: %0d of %0d control outputs unknown at the first clock edge", LEVEL, unknown_count, CONTROLS);
     first_sample = 1'b0;
+  end
+
+  // Data outputs are judged at the same falling edge of core_clk, and the
+  // AXI ones once an axi_clk cycle, while axi_clk is high. Every bit
+  // behind a valid at 1 must be known. A valid that is itself unknown has
+  // failed as a control already. Each group fails once a case.
+  always @(negedge core_clk) begin
+    bit axi_sample;
+    bit signal_high [0:VALID_SIGNALS-1];
+    int index;
+    int unknown_count;
+    axi_sample = axi_clk === 1'b1;
+    for (int signal = 0; signal < VALID_SIGNALS; signal++)
+      signal_high[signal] = 1'b0;
+    for (index = 0; index < VALID_BITS; index++)
+      if (valid_bits[index] === 1'b1 && (axi_sample || !valid_on_axi(index))) begin
+        judged_bit_cycles[index]++;
+        valid_high_seen[index] = 1'b1;
+        signal_high[valid_signal(index)] = 1'b1;
+      end
+    for (int signal = 0; signal < VALID_SIGNALS; signal++)
+      if (signal_high[signal])
+        judged_cycles[signal]++;
+
+    for (int group = 0; group < DATA_GROUPS; group++) begin
+      index = data_valid_bit(group);
+      if (valid_bits[index] === 1'b1 && (axi_sample || !valid_on_axi(index)) && !data_reported[group]) begin
+        unknown_count = unknown_bits(data_value(group));
+        if (unknown_count > 0) begin
+          fail($sformatf("%s unknown behind %s at %0d ps (%0d bits)", data_name(group), valid_bit_name(index), $time,
+                         unknown_count));
+          data_reported[group] = 1'b1;
+        end
+      end
+    end
   end
 
   initial begin
