@@ -34,9 +34,13 @@ the top's timing models and their check included.
      - sign-off DRC (3 of 3) and LVS on it, and the search for the withdrawn
        macro shape (release_1_0)
    * - ``fgx_top.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the routed top, in
-       the hand-off recipe
-     - the withdrawn shape only. No tool of ours reads it back.
+     - ``flow/lib/top_abstract.tcl`` on the routed top:
+       ``write_abstract_lef -bloat_occupied_layers``, with M7 obstructed
+       only outside the reserved tracks and V6 and V7 obstructed
+       (*Layers and the M7 reservation*)
+     - read back against the routed top (``make check-top-abstract``), and
+       a neighbour's bus routed across it and held to the kit's DRC deck
+       (``make check-neighbour-bus``), both below
    * - ``fgx_lane.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed lane
        (``flow/lib/views.tcl``)
@@ -45,7 +49,8 @@ the top's timing models and their check included.
    * - ``fgx_lane_slow.lib``, ``fgx_lane_typical.lib``,
        ``fgx_lane_fast.lib``
      - ``write_timing_model`` on the routed lane with its SPEF, one corner a
-       session, from the lane's constraints without a driving cell
+       session, from the lane's constraints without a driving cell, with
+       supply pins (below)
      - the top's sign-off times the lanes by them, and flat timing
        (``make check-flat``) times the whole block with the lane's netlist
        and SPEF instead: register to register, setup +32.1 ps at SS and
@@ -53,7 +58,7 @@ the top's timing models and their check included.
    * - ``fgx_top_slow.lib``, ``fgx_top_typical.lib``, ``fgx_top_fast.lib``
      - ``write_timing_model`` on the routed top with its SPEF and the lane's
        model of the same corner, one corner a session, from the top's
-       constraints without a driving cell (below)
+       constraints without a driving cell, with supply pins (below)
      - every arc against the routed top's own timing at the same corner,
        within 2 ps (``make check-top-views``, below)
    * - ``fgx_top.v``, ``fgx_lane.v``
@@ -85,6 +90,29 @@ the top's timing models and their check included.
      - the floorplan checks of both routed levels, whose pin lines pass
        (release_1_0)
 
+Release 1.0.1 changes two kinds of view and leaves the layout as it was.
+Compared file by file with release 1.0's hand-off folder (run record
+release_1_0_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.0
+   * - ``fgx_top.lef``
+     - M7 obstructed only outside the reserved tracks (362 rectangles for
+       one), V6 and V7 obstructed over the block (none before). Pins,
+       outline and every other layer's obstruction are unchanged.
+   * - the six ``.lib`` files
+     - ``VDD`` and ``VSS`` as supply pins with a ``voltage_map``, and each
+       signal pin related to them. Every arc and table is unchanged.
+   * - ``fgx_top.gds``, ``fgx_lane.gds``
+     - the same layout (only the stream's time stamps differ)
+   * - ``fgx_top.spef``, ``fgx_lane.spef``
+     - the same but for the ``*DATE`` line
+   * - ``fgx_lane.lef``, both netlists, every SDC, both pin orders
+     - none (the same files)
+
 The committed SDC files source the sign-off tool's own procedures
 (``/opt/signoff/sdc.tcl``), which turn each port budget into an input or
 output delay from the mean clock arrival at the registers. The hand-off
@@ -92,6 +120,27 @@ files are written out from them and stand alone. Their delays refer to a
 register's clock pin inside the level (``-reference_pin``), so they serve
 the level's own netlist with its parasitics. At the chip, the timing models
 take their place.
+
+Every timing model, the lane's and the top's, gives ``VDD`` and ``VSS`` as
+supply pins (``pg_pin`` with ``pg_type`` ``primary_power`` and
+``primary_ground``), with a ``voltage_map`` of ``VDD`` at the corner's
+voltage and ``VSS`` at 0 V, and every signal pin names them as its
+``related_power_pin`` and ``related_ground_pin``. ``write_timing_model``
+gives them as plain inputs, which a timer takes for signal pins, so
+``flow/lib/views.tcl`` writes them again. OpenSTA reads each model with no
+warning about them, and they carry no timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - ``VDD``
+   * - ``*_slow.lib``
+     - 0.63 V
+   * - ``*_typical.lib``
+     - 0.70 V
+   * - ``*_fast.lib``
+     - 0.77 V
 
 The corners are slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF). The
 deskew macro ``fakeregfile_64x64`` has a typical view only, which the SDC
@@ -439,7 +488,40 @@ script places the obstructions, and the routed top's floorplan check
 counts 120 whole periods, each with 16 obstructed tracks (33.4% of the M7
 tracks), and no supply wire in them (release_1_0). A neighbour's bus may
 use those tracks across the whole block, over the lanes too, since the
-lanes route on M6 and below.
+lanes route on M6 and below. The part period at the east edge has its 16
+tracks reserved as well, which makes 1,936 tracks in all.
+
+The abstract ``fgx_top.lef`` shows the reservation. Every layer that
+holds a shape of the top is obstructed over the whole block, as
+``write_abstract_lef -bloat_occupied_layers`` writes it, except M7. On M7
+there is one obstruction over each run of tracks between two reserved
+corridors, and a separate one, a wire wide, over the track beside each
+corridor. The kit's spacing table asks 0.072 um from wide metal, so one
+obstruction up to the corridor would keep a router off the corridor's
+outer tracks, which lie at the minimum spacing of 0.032 um from the top's
+own. V6 and V7 are obstructed over the whole block, since a bus across it
+needs no via there. Release 1.0's abstract obstructed the whole of M7 and
+left no track for a neighbour.
+
+``make check-top-abstract`` reads the abstract back with the routed top.
+It finds the 16 reserved tracks of every period open from the south edge to
+the north edge, with no obstruction within the spacing table's distance of
+their wires, and every M7 wire, strap and via shape of the top under an M7
+obstruction. It then reads release 1.0's abstract
+(``tests/cases/top_abstract_bloated.lef``) and must fail on it.
+``make check-neighbour-bus`` places the abstract as a fixed block on a test
+die with a band above and below it, and routes a bus of one net on each
+reserved track of ten periods (0, 15, 30 and so on, the last whole period
+and the part period, 160 nets) from the die's south edge to its north edge
+with OpenROAD's global and detailed routers on M6 and M7. The bus is
+streamed with ``fgx_top.gds`` as the block's cell, and the kit's DRC deck
+runs on windows round the bus wires over the block (M5 to M9 and their
+cuts), beside the same windows of the top alone. The deck flags the top's
+own via arrays in those windows (143,413 markers, the same classes that
+sign-off's DRC accepts as a stock block's), so the check passes when the
+bus adds no marker. On release 1.0's abstract the bus is left with routing
+violations. The bus is a sample because a detailed route of every third
+period (656 nets) took 19 minutes, and the readback covers every track.
 
 Supplies and IR drop
 --------------------

@@ -1514,12 +1514,22 @@ check that cannot run fails.
 
 The four-state reset simulation starts with every register unknown. At the
 top it runs both resets from power-up with idle PCS input and then, with
-traffic on four lanes and the group running, the AXI reset alone, the core
-reset alone and both resets together. The lane runs its own reset from
-power-up and under traffic. Each AXI reset falls while the master holds a
-read and a write response, and an AXI read and write are offered in the
-first cycle after it. PCS words keep arriving through every core reset, and
-the group must start again on them. No control output may ever be unknown,
-and every control output of a reset's clock domain must be 0 from the fourth
-edge after the pin falls until the third edge after it rises (the second and
-the first at the lane).
+traffic on all eight lanes and the group running, the AXI reset alone, the
+core reset alone and both resets together. After both resets the lanes are
+enabled again and the PCS words start again, so that the group restarts. The
+lane runs its own reset from power-up and under traffic. Each AXI reset
+falls while the master holds a read and a write response, and an AXI read
+and write are offered in the first cycle after it. PCS words keep arriving
+through every core reset, and the group must start again on them. No control
+output may ever be unknown, and every control output of a reset's clock
+domain must be 0 from the fourth edge after the pin falls until the third
+edge after it rises (the second and the first at the lane).
+
+Data outputs may be unknown behind a low valid, but never behind a high one.
+In every case, each bit of a client lane's block, client number and slot is
+judged in every cycle where its ``client_valid`` bit is 1, the AXI read data
+and response where ``s_axi_rvalid`` is 1 and the write response where
+``s_axi_bvalid`` is 1. At the lane, ``cli_block``, ``cli_client`` and
+``cli_slot`` are judged where ``cli_valid`` is 1. A case whose traffic
+should raise a valid fails if it never does. The status outputs (``aln_*``,
+``sts_*``, ``cal_ca``, ``cal_in_use``) fall under the control rule above.
