@@ -12,7 +12,7 @@ RUMUR_FLAGS   := --threads $(MODEL_THREADS) --value-type int16_t --deadlock-dete
 MODEL_FINDINGS := \
   cal_switch:FIX_LEARN cal_switch:FIX_CALRX cal_switch:FIX_CA_VALUE \
   cal_switch:FIX_UNACKED cal_switch:FIX_ORDER cal_switch:FIX_JOIN_C \
-  align_loop:FIX_START align_loop:FIX_PAUSE
+  align_loop:FIX_START align_loop:FIX_PAUSE align_loop:FIX_START_LOCKED
 
 .PHONY: model model-findings
 

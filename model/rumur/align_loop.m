@@ -19,7 +19,9 @@
 -- lock, so only lane 1 is added, removed, disabled while a member or lost.
 -- A multiframe must stay longer than DEPTH plus the skew and the loop, as it
 -- is in the design (2,688 entries at N = 1 against 320), so MF is 16 and
--- the abort limit is 2 entries. Relock takes RELOCK cycles, not two
+-- the abort limit is 3 entries. The skew reaches the limit, so a lane can be
+-- beyond the tolerance, while one whose multiframe start trails the first
+-- lane's by one entry is within it. Relock takes RELOCK cycles, not two
 -- overhead frames. The check that every enabled lane with signal becomes a
 -- member again was dropped for run time, and only "a pause ends" is
 -- checked for progress.
@@ -30,17 +32,18 @@
 
 const
   LANES: 2;
-  DEPTH: 10;
+  DEPTH: 11;
   MARGIN: 8;
   LIMIT: DEPTH - MARGIN;
   MF: 16;
   SPAN: 2 * MF;
-  SKEW: 2;
+  SKEW: 3;
   BOUND: 2;
   RELOCK: 3;
 
-  FIX_START: true;      -- the group starts without a lane that is late
-  FIX_PAUSE: true;      -- a pause also ends after LIMIT entries of the late lane
+  FIX_START: true;         -- the group starts without a lane that is late
+  FIX_START_LOCKED: true;  -- the start also waits for a lane with lock whose write side is off
+  FIX_PAUSE: true;         -- a pause also ends after LIMIT entries of the late lane
 
 type
   lane_t: 0..LANES-1;
@@ -84,6 +87,10 @@ type
     waited: boolean;
     wcount: count_t;
     rel: cmd_t;
+
+    -- Normal case of the group start, for the check alone. It holds only for
+    -- a start from a stopped group (core reset, lanes enabled from idle).
+    normal: boolean;
   end;
 
 var
@@ -116,6 +123,15 @@ var last: n_t;
 begin
   last := (lane[l].wr_n + SPAN - 1) % SPAN;
   return last - last % MF;
+end;
+
+-- Entries written since the multiframe start of the current window
+function lead(l: lane_t): n_t;
+begin
+  if isundefined(lane[l].arr) | !lane[l].wr_on | lane[l].arr >= MF then
+    return 0;
+  endif;
+  return lane[l].arr;
 end;
 
 function marker_valid(l: lane_t): boolean;
@@ -160,6 +176,7 @@ var marker: array [lane_t] of boolean;
 var valid_marker: array [lane_t] of boolean;
 var drain: array [lane_t] of boolean;
 var late: array [lane_t] of boolean;
+var awaited: array [lane_t] of boolean;
 var any_member: boolean;
 var readable: boolean;
 var start: boolean;
@@ -233,6 +250,14 @@ begin
     next_on[l] := lane[l].wr_on;
   endfor;
 
+  -- a lane is beyond the tolerance once another lane's marker count
+  -- reaches LIMIT - 1 before its own multiframe start is written
+  for l: lane_t do
+    if lead(l) = 0 & exists m: lane_t do m != l & lead(m) >= LIMIT - 1 endexists then
+      lane[l].normal := false;
+    endif;
+  endfor;
+
   -- aligner: counts seen through the capture registers
   any_member := false;
   for l: lane_t do
@@ -284,10 +309,16 @@ begin
   -- aligner: decision
   wait := false;
   if !running then
+    for l: lane_t do
+      if FIX_START_LOCKED then
+        awaited[l] := lane[l].en & !lane[l].refused & lane[l].sig;
+      else
+        awaited[l] := lane[l].en & !lane[l].refused & lane[l].c_on;
+      endif;
+    endfor;
     if FIX_START then
       start := exists l: lane_t do lane[l].en & valid_marker[l] & !lane[l].refused endexists
-               & ((forall l: lane_t do lane[l].en & !lane[l].refused & lane[l].sig
-                                        -> valid_marker[l] endforall)
+               & ((forall l: lane_t do awaited[l] -> valid_marker[l] endforall)
                   | exists l: lane_t do lane[l].en & valid_marker[l] & !lane[l].refused
                                         & count[l] >= LIMIT - 1 endexists);
     else
@@ -300,6 +331,13 @@ begin
       for l: lane_t do
         if lane[l].en & valid_marker[l] & !lane[l].refused then
           cmd[l] := JOIN;
+        endif;
+      endfor;
+
+      -- normal case: every lane with lock and within the tolerance joins with the first read
+      for l: lane_t do
+        if lane[l].normal then
+          assert cmd[l] = JOIN "the group starts without a lane that has lock and is within the tolerance";
         endif;
       endfor;
     endif;
@@ -414,6 +452,19 @@ begin
   -- n is only meaningful modulo SPAN and relative to the multiframe, so
   -- shift every position by MF to keep src in the first multiframe.
   src := (src + (tick ? 1 : 0)) % SPAN;
+
+  -- normal case: the group is stopped and the lane is enabled, not refused
+  -- and has signal when the far end sends its multiframe start, and keeps
+  -- all that until the group starts
+  for l: lane_t do
+    if src = MF then
+      lane[l].normal := !running & !exists m: lane_t do lane[m].member endexists
+                        & lane[l].en & !lane[l].refused & lane[l].sig;
+    else
+      lane[l].normal := lane[l].normal & !lane[l].refused & !running;
+    endif;
+  endfor;
+
   if src >= MF then
     src := src - MF;
     for l: lane_t do
@@ -470,6 +521,7 @@ begin
   lane[l].en := false;
   lane[l].refused := false;
   lane[l].waited := false;
+  lane[l].normal := false;
   undefine idle;
 end;
 
@@ -490,6 +542,7 @@ begin
   undefine lane[l].arr;
   lane[l].down := 0;
   lane[l].wr_on := false;
+  lane[l].normal := false;
 end;
 end;
 
@@ -537,6 +590,7 @@ begin
     lane[l].waited := false;
     undefine lane[l].wcount;
     lane[l].rel := NONE;
+    lane[l].normal := first = 0 & lane[l].en;
   endfor;
   running := false;
   undefine idle;
