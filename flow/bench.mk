@@ -108,3 +108,22 @@ check-latency-case: $(LATENCY_BENCH)
 check-latency-gates: $(GATESIM_CELLS)
 	@test -f build/fgx_top/6_final.v || { echo "FAIL latency: no build/fgx_top/6_final.v"; exit 1; }
 	@$(MAKE) --no-print-directory check-latency LATENCY_NETLIST=build/fgx_top/6_final.v LATENCY_CELLS=$(GATESIM_CELLS)
+
+# Group start: every lane with signal joins with the group's first read. These
+# runs fail on the current aligner, which starts with the first lane alone, so
+# they stay out of ci and signoff until it is corrected.
+GROUP_START_RUNS := group_restart group_enable group_refused group_no_mf_start
+
+.PHONY: check-group-start
+check-group-start: $(LATENCY_BENCH)
+	@status=0; \
+	for run in $(GROUP_START_RUNS); do \
+	  log=$(LATENCY)/$$run.log; \
+	  $(LATENCY_BENCH) +test=$$run +lane_ports +period_ns=0.909 > $$log 2>&1; \
+	  if ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	    echo "FAIL group-start $$run: $$(grep -m1 'BENCH FAIL' $$log || echo "no verdict in $$log")"; status=1; \
+	  else \
+	    echo "PASS group-start $$run: $$(grep -m1 -o 'first read in cycle .*' $$log), $$(grep '$(LATENCY_FIGURES)' $$log | cut -d' ' -f2- | paste -sd' ')"; \
+	  fi; \
+	done; \
+	exit $$status

@@ -580,13 +580,14 @@ module fgx_top_tb;
     end
   end
 
-  // Failures and notes
-  int failures = 0;
+  // Failures and notes. The group-start runs name themselves in every failure.
+  int    failures = 0;
+  string run_prefix = "";
 
   function automatic void fail(string reason);
     failures++;
     if (failures <= 60)
-      $display("BENCH FAIL cycle %0d: %s", core_edges, reason);
+      $display("BENCH FAIL cycle %0d: %s%s", core_edges, run_prefix, reason);
   endfunction
 
   function automatic void note(string text);
@@ -665,6 +666,38 @@ module fgx_top_tb;
   int          data_samples = 0;
   int          latency_errors = 0;
 
+  // Group start at the lane ports, for the group-start runs. Expected lanes must join with the group's
+  // first read, excluded lanes must never join, and the start must come within 6 cycles of the report
+  // that allows it: the marker of the last waited lane, or the entry at which the earliest valid marker
+  // reaches the depth less 9.
+  bit          start_watch = 0;
+  logic [7:0]  start_expected = '0;
+  logic [7:0]  start_waited = '0;
+  logic [7:0]  start_excluded = '0;
+  int          start_probe_delay = 0;
+  logic [15:0] start_history [1024];
+  bit          start_member [LANES];
+  int          marker_count [LANES];
+  int          marker_cycle [LANES];
+  int          first_read_cycle = -1;
+  logic [7:0]  first_joins = '0;
+  int          start_bound_cycle = -1;
+  string       start_bound_cause = "";
+  bit          start_bound_failed = 0;
+
+  // Group start at the top's ports
+  int          first_block_cycle [LANES];
+  longint      first_block_g [LANES];
+  int          group_first_cycle = -1;
+  longint      group_first_g = -1;
+  bit          start_judged = 0;
+  longint      start_blocks = 0;
+
+  // Bad-input knobs of the group-start runs
+  int          lose_word_lane = -1;
+  int          lose_word_cycle = -1;
+  int          refused_entries = -1;
+
   // Throughput window
   bit     count_throughput = 0;
   longint throughput_cycles = 0;
@@ -742,6 +775,8 @@ module fgx_top_tb;
           valid = 0;
         end else begin
           stream[i].next_word(core_edges, word, valid);
+          if (i == lose_word_lane && core_edges == lose_word_cycle)
+            valid = 0;
           if (!member[i])
             stream[i].trim(stream[i].n_next - 8 * depth);
         end
@@ -799,6 +834,9 @@ module fgx_top_tb;
     // The check cases see the reports or the data a cycle late
     {marked, written} = report_history[(cycle - report_probe_delay) % 8];
     data_valid = data_history[(cycle - data_probe_delay) % 8];
+
+    if (start_watch)
+      watch_group_start(cycle, written, marked);
 
     // Reports: every entry of a member, and those of any other lane from its latest multiframe start on
     for (int i = 0; i < LANES; i++)
@@ -892,6 +930,86 @@ module fgx_top_tb;
       end
       last_read_cycle = cycle;
     end
+  endfunction
+
+  // Group start at the lane ports. Markers are counted as the aligner counts them, from the latest aln_mf
+  // of a lane outside the group. The check case sees every read and join start_probe_delay cycles late
+  // (below 1024).
+  function automatic void watch_group_start(int cycle, logic [7:0] written, logic [7:0] marked);
+    logic [7:0] read;
+    logic [7:0] joined;
+    bit         all_marked;
+    int         last_lane;
+    int         newest;
+
+    start_history[cycle % 1024] = {lane_join, lane_read};
+    {joined, read} = (cycle >= start_probe_delay) ? start_history[(cycle - start_probe_delay) % 1024] : '0;
+
+    for (int i = 0; i < LANES; i++)
+      if (written[i] && !start_member[i]) begin
+        if (marked[i]) begin
+          marker_count[i] = 1;
+          marker_cycle[i] = cycle;
+        end else if (marker_count[i] > 0)
+          marker_count[i]++;
+        if (marker_count[i] == depth - 9 && first_read_cycle < 0 && start_bound_cycle < 0) begin
+          start_bound_cycle = cycle + 6;
+          start_bound_cause = $sformatf("lane %0d's marker of cycle %0d reached %0d entries in cycle %0d",
+                                        i, marker_cycle[i], depth - 9, cycle);
+        end
+      end
+
+    // Every waited lane holds a valid marker
+    all_marked = 1;
+    last_lane = -1;
+    for (int i = 0; i < LANES; i++)
+      if (start_waited[i]) begin
+        if (marker_count[i] == 0 || marker_count[i] >= depth - 8)
+          all_marked = 0;
+        else if (last_lane < 0 || marker_cycle[i] > marker_cycle[last_lane])
+          last_lane = i;
+      end
+    if (all_marked && last_lane >= 0 && first_read_cycle < 0 && start_bound_cycle < 0) begin
+      start_bound_cycle = marker_cycle[last_lane] + 6;
+      start_bound_cause = $sformatf("the marker of lane %0d, the last of lanes %b, in cycle %0d",
+                                    last_lane, start_waited, marker_cycle[last_lane]);
+    end
+
+    if (first_read_cycle < 0 && start_bound_cycle >= 0 && cycle > start_bound_cycle && !start_bound_failed) begin
+      fail($sformatf("no read by cycle %0d, 6 cycles after %s", start_bound_cycle, start_bound_cause));
+      start_bound_failed = 1;
+    end
+
+    // The first read and its joins
+    if (first_read_cycle < 0 && read != '0) begin
+      first_read_cycle = cycle;
+      first_joins = read & joined;
+      newest = -1;
+      for (int i = 0; i < LANES; i++)
+        if (first_joins[i] && (newest < 0 || marker_cycle[i] > marker_cycle[newest]))
+          newest = i;
+      note($sformatf("group start: first read in cycle %0d, lanes %b joined, newest marker from lane %0d in cycle %0d",
+                     cycle, first_joins, newest, (newest < 0) ? -1 : marker_cycle[newest]));
+      note($sformatf("group start: markers at the lane ports in cycles %0d %0d %0d %0d %0d %0d %0d %0d (lanes 0 to 7)",
+                     marker_cycle[0], marker_cycle[1], marker_cycle[2], marker_cycle[3],
+                     marker_cycle[4], marker_cycle[5], marker_cycle[6], marker_cycle[7]));
+      for (int i = 0; i < LANES; i++) begin
+        if (start_expected[i] && !first_joins[i])
+          fail($sformatf("lane %0d did not join with the group's first read in cycle %0d, lanes %b joined, %s",
+                         i, cycle, first_joins, (marker_cycle[i] < 0) ? "its marker not yet reported" :
+                         $sformatf("its marker reported in cycle %0d", marker_cycle[i])));
+        if (start_excluded[i] && first_joins[i])
+          fail($sformatf("lane %0d joined with the group's first read in cycle %0d, expected to stay out", i, cycle));
+      end
+    end else if (first_read_cycle >= 0)
+      for (int i = 0; i < LANES; i++)
+        if (read[i] && joined[i] && !start_member[i] && start_expected[i])
+          note($sformatf("lane %0d joined in cycle %0d, %0d cycles after the group's first read",
+                         i, cycle, cycle - first_read_cycle));
+
+    for (int i = 0; i < LANES; i++)
+      if (joined[i])
+        start_member[i] = read[i];
   endfunction
 
   // Each resumption at the top's ports carries the release that started it at the lane ports
@@ -1111,6 +1229,8 @@ module fgx_top_tb;
         end
       end
 
+    if (start_watch)
+      start_blocks += 2;
     next_n[lane] += 2;
     last_delivered_g[lane] = second.g;
     delivered_cycle[lane].push_back(out_cycle);
@@ -1178,6 +1298,15 @@ module fgx_top_tb;
         group_start_arrival = start.cycle;
       end else if (start.cycle < group_start_arrival)
         group_start_arrival = start.cycle;
+    end
+    if (start_watch && first_block_cycle[lane] < 0) begin
+      first_block_cycle[lane] = out_cycle;
+      first_block_g[lane] = start.g;
+      if (start_excluded[lane])
+        fail($sformatf("lane %0d joined the group in cycle %0d, expected to stay out", lane, out_cycle));
+      else if (start_judged && start_expected[lane])
+        fail($sformatf("lane %0d delivered its first block, transmitter block %0d, in cycle %0d, so its %0d blocks from the group's first block %0d on were lost",
+                       lane, start.g, out_cycle, start.g - group_first_g, group_first_g));
     end
     member[lane] = 1;
     next_n[lane] = found;
@@ -2919,12 +3048,228 @@ module fgx_top_tb;
     check_group_events("pause while the only member lost its signal");
   endtask
 
+  // Group start: eight lanes at full rate, spread over the skew tolerance, must start together. Lane 2 is
+  // first and lane 1 at the tolerance (the depth less 45 entries), and lanes 0, 4, 5 and 6 have their
+  // multiframe start in block 1.
+  task automatic group_start_skews(output int skew [LANES]);
+    int rank [LANES];
+    int half [LANES];
+    rank = '{3, 7, 0, 5, 1, 6, 4, 2};
+    half = '{1, 0, 0, 0, 1, 1, 1, 0};
+    for (int i = 0; i < LANES; i++)
+      skew[i] = 2 * (rank[i] * (depth - 45) / 7) + half[i];
+  endtask
+
+  // Waits until the lane is the given number of cycles before its next multiframe start at the PCS port
+  task automatic wait_mf_lead(input int lane, input int lead);
+    longint mf_g;
+    int     cycles;
+    mf_g = (stream[lane].g_next / (256 * spacing) + 1) * 256 * spacing;
+    cycles = int'((mf_g - stream[lane].g_next) / 2);
+    if (cycles < lead + 10)
+      cycles += 128 * spacing;
+    wait_cycles(cycles - lead);
+  endtask
+
+  task automatic arm_group_start(input logic [7:0] expected, input logic [7:0] waited, input logic [7:0] excluded);
+    start_expected = expected;
+    start_waited = waited;
+    start_excluded = excluded;
+    for (int k = 0; k < 1024; k++)
+      start_history[k] = '0;
+    for (int i = 0; i < LANES; i++) begin
+      start_member[i] = 0;
+      marker_count[i] = 0;
+      marker_cycle[i] = -1;
+      first_block_cycle[i] = -1;
+      first_block_g[i] = -1;
+    end
+    first_read_cycle = -1;
+    first_joins = '0;
+    start_bound_cycle = -1;
+    start_bound_failed = 0;
+    group_first_cycle = -1;
+    start_judged = 0;
+    start_blocks = 0;
+    start_watch = 1;
+  endtask
+
+  // Waits for the first read, then judges the first blocks at the top's ports: every expected lane
+  // delivers the same multiframe start in the same cycle
+  task automatic await_group_start(input int timeout);
+    int start;
+    start = core_edges;
+    while (first_read_cycle < 0 && core_edges - start < timeout)
+      @(cycle_done);
+    if (first_read_cycle < 0) begin
+      fail($sformatf("the group did not start within %0d cycles", timeout));
+      return;
+    end
+    wait_cycles(24);
+    for (int i = 0; i < LANES; i++)
+      if (first_block_cycle[i] >= 0 && (group_first_cycle < 0 || first_block_cycle[i] < group_first_cycle)) begin
+        group_first_cycle = first_block_cycle[i];
+        group_first_g = first_block_g[i];
+      end
+    if (group_first_cycle < 0)
+      fail($sformatf("no block at the top's ports within 24 cycles of the first read in cycle %0d", first_read_cycle));
+    else
+      for (int i = 0; i < LANES; i++)
+        if (start_expected[i]) begin
+          if (first_block_cycle[i] < 0)
+            fail($sformatf("lane %0d delivered nothing in cycle %0d, in which the group delivered its first block, transmitter block %0d",
+                           i, group_first_cycle, group_first_g));
+          else if (first_block_cycle[i] != group_first_cycle || first_block_g[i] != group_first_g)
+            fail($sformatf("lane %0d delivered transmitter block %0d in cycle %0d first, expected block %0d in cycle %0d",
+                           i, first_block_g[i], first_block_cycle[i], group_first_g, group_first_cycle));
+        end
+    start_judged = 1;
+
+    // The check case drops one word of a lane at the PCS port, which the lane's history keeps as sent
+    if (lose_word_lane >= 0)
+      lose_word_cycle = core_edges + 200;
+  endtask
+
+  // A run that judged no start or no block fails
+  task automatic finish_group_start();
+    if (first_read_cycle < 0)
+      fail("the group never started, so nothing was judged");
+    else if (start_blocks == 0)
+      fail("no block was delivered after the start, so nothing was judged");
+    if (data_samples == 0)
+      fail("no read reached a lane's data port, so release to data was not measured");
+    for (int i = 0; i < LANES; i++) begin
+      if (start_expected[i] && !member[i])
+        fail($sformatf("lane %0d is not a member at the end of the run", i));
+      if (start_excluded[i] && member[i])
+        fail($sformatf("lane %0d is a member at the end of the run, expected to stay out", i));
+    end
+    note($sformatf("group start: %0d blocks delivered after the start, %0d releases and %0d reads measured",
+                   start_blocks, marker_samples, data_samples));
+  endtask
+
+  // Every lane of the group enabled and locked at the end
+  task automatic check_group_members(input logic [7:0] lanes, input string what);
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i])
+        check_lane_status(i, 1, 1);
+    check_group_events(what);
+  endtask
+
+  // Eight lanes in the group, a core reset in mid-traffic that ends about 430 cycles before the first
+  // lane's next multiframe start, so that every lane has frame lock again before the first marker
+  task automatic run_group_restart();
+    int skew [LANES];
+    watchdog_cycles = 16000;
+    build_bench(1);
+    group_start_skews(skew);
+    far.load_calendar(0, 8'hFF, 16'h0A00);
+    bring_up(skew, 8'hFF, 8'hFF);
+    wait_members(8'hFF, 3 * words_per_mf(), "eight lanes before the core reset");
+    wait_cycles(300);
+
+    wait_mf_lead(2, 450);
+    core_reset_pulse(16);
+    wait_cycles(8);
+    arm_group_start(8'hFF, 8'hFF, 8'h00);
+    await_group_start(words_per_mf() + 1000);
+    wait_members(8'hFF, 2 * words_per_mf() + 600, "eight lanes after the restart");
+    wait_cycles(300);
+    check_group_members(8'hFF, "group restart");
+    check_group_status(8'h00);
+  endtask
+
+  // Lanes locked and idle through their first multiframe start, then all eight enabled by one LANE_EN write
+  // about 400 cycles before the first lane's next multiframe start
+  task automatic start_from_idle(input int skew [LANES], input logic [7:0] locked);
+    bring_up(skew, 8'hFF, 8'h00);
+    wait_cycles(800);
+    for (int i = 0; i < LANES; i++)
+      expect_reg(addr_lane_status(i), locked[i] ? 32'h3 : 32'h1, 32'h387,
+                 $sformatf("LANE_STATUS[%0d] of a disabled lane before the start", i));
+    wait_mf_lead(2, 400);
+  endtask
+
+  task automatic run_group_enable();
+    int skew [LANES];
+    watchdog_cycles = 16000;
+    build_bench(1);
+    group_start_skews(skew);
+    far.load_calendar(0, 8'hFF, 16'h0B00);
+    start_from_idle(skew, 8'hFF);
+    arm_group_start(8'hFF, 8'hFF, 8'h00);
+    set_lane_en(8'hFF);
+    await_group_start(words_per_mf() + 1000);
+    wait_members(8'hFF, 2 * words_per_mf() + 600, "eight lanes after the enable");
+    wait_cycles(300);
+    check_group_members(8'hFF, "group enable");
+    check_group_status(8'h00);
+  endtask
+
+  // Lane 5 trails lane 2 by the depth and 10 entries, beyond the tolerance and the markers' reach. The group
+  // waits for it no longer than lane 2's marker allows and starts with the other seven, and lane 5 is
+  // refused or at least never joins. Neither the start nor a refusal waits for an entry, so no marker to
+  // release is taken.
+  task automatic run_group_refused();
+    int          skew [LANES];
+    logic [31:0] data;
+    watchdog_cycles = 16000;
+    build_bench(1);
+    group_start_skews(skew);
+    skew[5] = 2 * ((refused_entries >= 0) ? refused_entries : depth + 10);
+    far.load_calendar(0, 8'hFF, 16'h0C00);
+    start_from_idle(skew, 8'hFF);
+    measure_latency = 0;
+    arm_group_start(8'hDF, 8'hFF, 8'h20);
+    set_lane_en(8'hFF);
+    await_group_start(words_per_mf() + 1000);
+    wait_members(8'hDF, 2 * words_per_mf() + 600, "seven lanes without lane 5");
+    wait_boundary(boundary_count + 1);
+    wait_cycles(300);
+    read_reg(ADDR_GROUP_STATUS, data);
+    if (data[21])
+      note($sformatf("GROUP_STATUS %h: lane 5 refused", data));
+    else
+      note($sformatf("GROUP_STATUS %h: lane 5 not refused", data));
+    if (data[7:0] != member_mask())
+      fail($sformatf("GROUP_STATUS = %h, expected members %b", data, member_mask()));
+    refused_may = 1;
+    check_group_members(8'hDF, "lane beyond the tolerance");
+  endtask
+
+  // Lane 6 has frame lock but its OMF never falls, so it never reaches a multiframe start. It holds the
+  // group until the first lane's marker would expire at the latest, and the other seven start together.
+  task automatic run_group_no_mf_start();
+    int skew [LANES];
+    watchdog_cycles = 16000;
+    build_bench(1);
+    group_start_skews(skew);
+    for (longint frame = 0; frame < 32 * FRAMES_PER_MF; frame++)
+      if (frame % FRAMES_PER_MF >= 16)
+        stream[6].omf_flip[frame] = 1;
+    far.load_calendar(0, 8'hFF, 16'h0D00);
+    start_from_idle(skew, 8'hBF);
+    measure_latency = 0;
+    arm_group_start(8'hBF, 8'hFF, 8'h40);
+    set_lane_en(8'hFF);
+    await_group_start(words_per_mf() + 1000);
+    measure_latency = 1;
+    wait_members(8'hBF, 2 * words_per_mf() + 600, "seven lanes without lane 6");
+    wait_cycles(300);
+    expect_reg(addr_lane_status(6), 32'h1, 32'h387, "LANE_STATUS[6] with frame lock and no multiframe start");
+    check_group_members(8'hBF, "lane without a multiframe start");
+    check_group_status(8'h00);
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("depth=%d", depth));
     lane_ports = $test$plusargs("lane_ports");
     void'($value$plusargs("report_probe_delay=%d", report_probe_delay));
     void'($value$plusargs("data_probe_delay=%d", data_probe_delay));
+    void'($value$plusargs("start_probe_delay=%d", start_probe_delay));
+    void'($value$plusargs("lose_word_lane=%d", lose_word_lane));
+    void'($value$plusargs("refused_entries=%d", refused_entries));
     if (!crc_self_test())
       fail("bench CRC-16 does not give the known answer");
     #1;
@@ -2938,7 +3283,22 @@ module fgx_top_tb;
       "resets":         run_resets();
       "axi":            run_axi();
       "protocol":       run_protocol();
-      default:          fail($sformatf("unknown test %s", test_name));
+      default:
+        if (test_name.substr(0, 5) == "group_") begin
+          run_prefix = {test_name, ": "};
+          if (!lane_ports)
+            fail("the group-start runs judge at the lane ports and need +lane_ports");
+          else
+            case (test_name)
+              "group_restart":     run_group_restart();
+              "group_enable":      run_group_enable();
+              "group_refused":     run_group_refused();
+              "group_no_mf_start": run_group_no_mf_start();
+              default:             fail($sformatf("unknown test %s", test_name));
+            endcase
+          finish_group_start();
+        end else
+          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
