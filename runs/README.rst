@@ -302,3 +302,13 @@ diagnosis and what followed.
      - 0
      - 0 (DRC clean at both levels)
      - lane 2,449 cells; top 2,714 cells, 69,584 lanes
+   * - group_start_rtl_1_0_1
+     - ``fgx_top``
+     - d38ed07 (bench), 4c227eb (RTL)
+     - RTL bench, make check-group-start: all four group-start runs fail, the group starting with one lane and the others joining a multiframe later
+     -
+     -
+     -
+     -
+     -
+     -
