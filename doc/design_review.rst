@@ -4,7 +4,7 @@ Itzehoe-FGX design review
 Each fault found in the design is kept here as one row with the failing
 case, how bad it is, what was done about it, where the fix stands and the
 run that covers it. Rows R1 to R12 come from the plan review and rows S1 to
-S6 from the second plan review. Rows M1 to M8 are the counterexamples of the
+S6 from the second plan review. Rows M1 to M9 are the counterexamples of the
 two Rumur protocol models, ``cal_switch.m`` and ``align_loop.m``. Rows F1 to
 F14 were found while the specification was written and revised, the last
 four when the deskew depth was set to 320 and the protocol rules changed.
@@ -312,6 +312,21 @@ says so, to *Itzehoe-FGX specification*.
      - fixed in the interface, aligner RTL not written
      - ``align_loop.m`` (``FIX_PAUSE``), ``test=protocol`` (pause for an
        expired lane while the only member loses its signal)
+   * - M9
+     - high
+     - After a core reset, or when lanes are enabled together, each lane
+       reaches its multiframe start at its own skew, and its ``sts_wr_on``
+       rises only then. The group starts on the first lane's marker and waits
+       for no lane whose write side is still off, so every later lane joins
+       a group multiframe later and its clients wait that long. The wording
+       of M7's fix had said lanes with frame lock and signal.
+     - The start must also wait for enabled lanes that are not refused and
+       have signal, bounded by the expiry of the earliest valid marker.
+     - open: interface and aligner RTL wait only for lanes with
+       ``sts_wr_on``
+     - ``align_loop.m`` (``FIX_START_LOCKED``), ``make check-group-start``
+       (``test=group_restart``, ``group_enable``, ``group_refused``,
+       ``group_no_mf_start``), all failing on the RTL
    * - F1
      - high
      - Group start with C = 0. Calendar A is set to 0xFFFF at the join and,

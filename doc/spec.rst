@@ -1183,7 +1183,7 @@ model with ``rumur --threads 8 --value-type int16_t --deadlock-detection
 stuck``, compiles the C with ``-O2 -mcx16``, and fails on an error, a
 counterexample, or a run over 300 s. It runs outside CI. ``make
 model-findings`` turns each corrected rule back to its earlier wording and
-expects the counterexample again, eight runs in all. ``align_loop.m`` leaves
+expects the counterexample again, nine runs in all. ``align_loop.m`` leaves
 idle fields undefined to keep the state count down.
 
 .. list-table::
@@ -1208,8 +1208,8 @@ idle fields undefined to keep the state count down.
        request completes, lane 1 can carry traffic, no stuck state
    * - ``align_loop.m``: aligner and lanes, one core cycle a step, with the
        register stages of *Fixed latencies*
-     - 2 lanes, a depth of 10 with the margin of 8 (limit 2), a multiframe of
-       16 entries, 0 to 2 entries of skew. Cut to finish in 5 minutes: lane 0
+     - 2 lanes, a depth of 11 with the margin of 8 (limit 3), a multiframe of
+       16 entries, 0 to 3 entries of skew. Cut to finish in 5 minutes: lane 0
        is always enabled and never loses lock, relock takes 3 cycles, the
        write pipeline ahead of the buffer and the calendar are left out, and
        the progress check that every enabled lane with signal becomes a member
@@ -1220,7 +1220,9 @@ idle fields undefined to keep the state count down.
        all members, a join reads a multiframe start, a draining member leaves
        only with all its entries read, no member overflows, a valid marker is
        released within 2 cycles, the group starts within 2 multiframes once
-       every enabled lane has lock, a pause ends, no stuck state
+       every enabled lane has lock, a start from a stopped group takes every
+       enabled lane that has signal and is within the tolerance, a pause
+       ends, no stuck state
 
 At this revision ``make model`` gives:
 
@@ -1238,13 +1240,15 @@ At this revision ``make model`` gives:
      - 5 s
      - no error
    * - ``align_loop``
-     - 4,231,726
-     - 34,082,245
-     - 33 s
+     - 9,009,828
+     - 76,702,521
+     - 202 s
      - no error
 
-Their eight counterexamples are rows M1 to M8 of the design review, and the
-interface has taken every rule they proposed. The models also needed rules
+Both ran with ``MODEL_THREADS=3``. Their nine counterexamples are rows M1
+to M9 of the design review. The interface has taken the rules of M1 to M8,
+and M9's, that a start also waits for lanes with signal whose write side is
+not on yet, is open. The models also needed rules
 where the interface was silent, and the design keeps them:
 
 .. list-table::
