@@ -15,7 +15,7 @@ Hand-off views
 
 ``make`` (or ``make handoff``) builds both levels to GDS and collects the
 views in ``build/handoff``. The table says how each view is made and what
-it was checked against. Figures marked release_1_0 come from the run
+it was checked against. Figures marked release_1_0_1 come from the run
 record of that name, in which one ``make signoff`` rebuilt both levels from
 an empty build folder, wrote these views and ran every check named here,
 the top's timing models and their check included.
@@ -32,7 +32,7 @@ the top's timing models and their check included.
        lane. The kit has no layout for the register file, so its cells are
        empty.
      - sign-off DRC (3 of 3) and LVS on it, and the search for the withdrawn
-       macro shape (release_1_0)
+       macro shape (release_1_0_1)
    * - ``fgx_top.lef``
      - ``flow/lib/top_abstract.tcl`` on the routed top:
        ``write_abstract_lef -bloat_occupied_layers``, with M7 obstructed
@@ -45,7 +45,7 @@ the top's timing models and their check included.
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed lane
        (``flow/lib/views.tcl``)
      - every stage of the top was placed and routed on it, and the top's
-       DRC and LVS read it beside the lane's GDS (release_1_0)
+       DRC and LVS read it beside the lane's GDS (release_1_0_1)
    * - ``fgx_lane_slow.lib``, ``fgx_lane_typical.lib``,
        ``fgx_lane_fast.lib``
      - ``write_timing_model`` on the routed lane with its SPEF, one corner a
@@ -54,7 +54,7 @@ the top's timing models and their check included.
      - the top's sign-off times the lanes by them, and flat timing
        (``make check-flat``) times the whole block with the lane's netlist
        and SPEF instead: register to register, setup +32.1 ps at SS and
-       hold +2.6 ps at FF (release_1_0)
+       hold +2.6 ps at FF (release_1_0_1)
    * - ``fgx_top_slow.lib``, ``fgx_top_typical.lib``, ``fgx_top_fast.lib``
      - ``write_timing_model`` on the routed top with its SPEF and the lane's
        model of the same corner, one corner a session, from the top's
@@ -65,7 +65,7 @@ the top's timing models and their check included.
      - ``write_verilog`` on each routed database; the lane's without its tap
        cells
      - sign-off's equivalence, LVS and gate-level bench read the same
-       databases, and pass at both levels (release_1_0)
+       databases, and pass at both levels (release_1_0_1)
    * - ``fgx_top.spef``, ``fgx_lane.spef``
      - OpenROAD's extraction with the kit's rules at the end of each
        level's ECO. The kit has one set of rules, so one file serves every
@@ -88,7 +88,7 @@ the top's timing models and their check included.
      - committed; the top's is generated for the lane's abstract by ``make
        top-pin-plan``
      - the floorplan checks of both routed levels, whose pin lines pass
-       (release_1_0)
+       (release_1_0_1)
 
 Release 1.0.1 changes two kinds of view and leaves the layout as it was.
 Compared file by file with release 1.0's hand-off folder (run record
@@ -187,7 +187,7 @@ insertion. In release_build, at SS, it wrote 202.6 to 230.5 ps for
 balanced to the first figure would reach the block almost 300 ps late. The
 view script therefore writes these arcs again with the insertion to every
 register, the lanes' own included, without derates like the rest of the
-model. The values for a rising clock edge (release_1_0) are:
+model. The values for a rising clock edge (release_1_0_1) are:
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ off, an output without its arc, and the tree path as
      - 1.24 ps
      - PASS
 
-These are ``make check-top-views`` on the routed top of release_1_0. In
+These are ``make check-top-views`` on the routed top of release_1_0_1. In
 a trial at SS with a tolerance of 1 ps, every arc further off was a clock
 to output arc, which the model read up to 1.5 ps early at the 10 fF load,
 between its table points of 5.76 and 11.52 fF. Every setup and hold arc
@@ -277,7 +277,7 @@ Inside the block, the top's tree reaches each lane's ``core_clk`` pin
 earlier than the top's own registers by about the lane's insertion, and
 ``axi_clk`` is balanced to ``core_clk`` at the registers. The top's clock
 check (``make check-top-clock``) measures this with the SDC's derates at
-every corner, and passes in both modes at SS, TT and FF (release_1_0, the
+every corner, and passes in both modes at SS, TT and FF (release_1_0_1, the
 functional mode's figures):
 
 .. list-table::
@@ -389,8 +389,8 @@ invert, because the kit's scan flop has only an inverted output, so a value
 comes out of ``scan_out`` inverted once for every flop that it passes. The
 reset synchronizers, three flops for each reset, are in no chain. The
 lengths are those of ``reports/scan_chains.txt`` of each level
-(release_1_0), and ``make check-scan-shift`` shifted every chain at its
-length in a gate-level simulation (release_1_0).
+(release_1_0_1), and ``make check-scan-shift`` shifted every chain at its
+length in a gate-level simulation (release_1_0_1).
 
 .. list-table::
    :header-rows: 1
@@ -486,7 +486,7 @@ are obstructed for the block's full height. They are kept for a
 neighbour's buses, and no top wire or via uses them. The top's floorplan
 script places the obstructions, and the routed top's floorplan check
 counts 120 whole periods, each with 16 obstructed tracks (33.4% of the M7
-tracks), and no supply wire in them (release_1_0). A neighbour's bus may
+tracks), and no supply wire in them (release_1_0_1). A neighbour's bus may
 use those tracks across the whole block, over the lanes too, since the
 lanes route on M6 and below. The part period at the east edge has its 16
 tracks reserved as well, which makes 1,936 tracks in all.
@@ -568,7 +568,7 @@ width lies under a pad, 567 points for VDD and 567 for VSS. They are
 committed in ``signoff/fgx_top_power.toml``, written by
 ``scripts/bump_sources.py`` from the routed top's DEF, and ``make
 check-power-sources`` fails when the committed points differ from the
-routed top's straps. It passed in release_1_0. A chip whose bumps sit
+routed top's straps. It passed in release_1_0_1. A chip whose bumps sit
 elsewhere must repeat the drop analysis with its own feed points.
 
 The static drop of 3% a rail is shared between the levels, because their
@@ -596,7 +596,7 @@ limits for each level's sign-off.
      - 1.30%
      - 1.59%
 
-The drops are sign-off's static analysis at TT (release_1_0), with
+The drops are sign-off's static analysis at TT (release_1_0_1), with
 sign-off's power of 35.1 mW for a lane and 289.5 mW for the block with its
 lanes. Both power figures and all drops rest on the
 register file's typical-only view and are estimates.
@@ -628,7 +628,7 @@ interface does not state this last rule yet.
 Sign-off
 --------
 
-The block is signed off. In release_1_0, one ``make signoff`` from an empty
+The block is signed off. In release_1_0_1, one ``make signoff`` from an empty
 build folder gave SIGNOFF PASS at the lane (29 checks) and at the top (30
 checks), and ``signoff run --release`` on that build reads SIGNOFF PASS at
 both levels, with nothing pending. Among the top's checks are DRC and LVS
@@ -637,5 +637,5 @@ at SS against 320 ps), setup (+23.8 ps) and hold (+8.3 ps) in both modes at
 every corner, the clocks' port skew, IR drop, and the lane's own verdict.
 What the sign-off leaves out, and what rests on estimates, is said above
 and in the README's open items. The views above come from the routed
-databases of release_1_0; a change of either level's layout makes
+databases of release_1_0_1; a change of either level's layout makes
 ``make`` write every view again.

@@ -302,6 +302,16 @@ diagnosis and what followed.
      - 0
      - 0 (DRC clean at both levels)
      - lane 2,449 cells; top 2,714 cells, 69,584 lanes
+   * - release_1_0_1
+     - both
+     - 4c227eb (make signoff and --release)
+     - make signoff from an empty folder in one invocation with the corrected hand-off views (abstract with the M7 reservation open, supply pins in the timing models) and their checks; SIGNOFF PASS at both levels there and in signoff run --release; figures repeat release_1_0
+     - lane +12.3, top +23.8 (sign-off)
+     - 0
+     - lane +9.4, top +8.3 (sign-off)
+     - 0
+     - 0 (DRC clean at both levels)
+     - lane 2,449 cells; top 2,714 cells, 69,584 lanes
    * - group_start_rtl_1_0_1
      - ``fgx_top``
      - d38ed07 (bench), 4c227eb (RTL)

@@ -12,58 +12,61 @@ partitions (`fgx_lane`, ten 64x64 register-file macros each) and a top
 ![fgx_top routed, eight lanes in two rows of four](runs/fgx_top_route.png)
 
 The routed top above and the routed lane (`runs/fgx_lane_final.png`) come
-from the run record release_1_0.
+from the run record release_1_0. Release 1.0.1 has the same layout at both
+levels (run record release_1_0_1).
 
 ## Status
 
-**Release 1.0 is signed off at both levels.** It is commit f5b1c8c, at which `signoff run --release` passed at both levels on
-the build below; later commits add only records and documents. One `make signoff THREADS=8`
-in a fresh clone with an empty build folder and an empty HOME (run record
-release_1_0, started at commit 0c78ead, 03:45 to 08:17) rebuilt the lane
-and the top from synthesis to GDS, wrote the hand-off views and ran the
-sign-off and our own checks at both levels. In that invocation:
+**Release 1.0.1 is signed off at both levels.** It is commit 4c227eb.
+One `make signoff THREADS=8` of that commit in a fresh clone with an empty
+build folder and an empty HOME, with the locked limits beside the clone
+(run record release_1_0_1, 18:47 to 23:34), rebuilt the lane and the top
+from synthesis to GDS, wrote the hand-off views and ran the sign-off and
+our own checks at both levels. In that invocation:
 
-- `signoff run` of the lane reads SIGNOFF PASS, 29 checks passing;
-- `signoff run` of the top reads SIGNOFF PASS, 30 checks passing;
-- every one of our own checks passes: flat timing (setup +32.1 ps,
-  hold +2.6 ps register to register), the top's timing models against the
-  routed top (within 1.72 ps), clock checks, floorplan checks, scan shift of
-  all 19 chains, four-state resets, the bad-input cases, both latencies at
-  the lane ports on RTL and the top's netlist, the bump feed points and the
-  withdrawn shape (E3) on every netlist, LEF, DEF, GDS and database of the
-  build; `make signoff` exited with status 0.
+- `signoff run` of the lane reads SIGNOFF PASS (29 checks) and of the top
+  SIGNOFF PASS (30 checks);
+- every one of our own checks passes, the two new checks of the top's
+  abstract and the four-state reset's data judgement among them, and
+  `make signoff` exited with status 0.
 
-`signoff run --release` on that build then reads SIGNOFF PASS at both
-levels: the top at commit f5b1c8c (30 checks, 07:18 to 07:45) and the lane
-at f5b1c8c (29 checks, 07:45 to 07:53). The commits between 0c78ead and the
-release change no input of any stage (the stamps hold each stage's input
-content, and no stage was redone): the top's views check, the pending list,
-the top's recorded figures, the layout picture script and documents.
-runs/signoff.csv holds the top's figures of this build, written by
-`signoff run --record --only size,placement,routing,slack,exceptions` at
-51bc038 and `--only power` at f5b1c8c, and the lane's of lane_trunk_split,
-which this build's lane repeats; the release runs compared with it.
-signoff/pending is empty.
+`signoff run --release` on that build reads SIGNOFF PASS at the lane (29
+checks) and at the top (30 checks). The figures repeat release 1.0's
+exactly, but for the top's power (289.53 mW against 289.48 mW).
+signoff/pending is empty. The commits after 4c227eb add the run records
+and this README, and carry release 1.1's work, which is not released.
 
-What closed the top, which had last read SIGNOFF OPEN on 19 data-slew pins
-(release_build):
+Release 1.0.1 corrects the hand-off views, their checks and the notes, and
+changes no RTL, floorplan or route. From release 1.0 (commit f5b1c8c):
 
-- Spans across a lane row take M7 at global route, with repeaters at both
-  corners of each way round a lane (run record top_m7_corners).
-- The global-route cells that straddle a lane's pin edge get no M6
-  capacity, and those that straddle its side edges no M7 capacity: the
-  guides had led the router to M6-M7 vias whose M6 enclosure reached into
-  the lane's obstruction (run record top_eco_pin_edges). The top's
-  detailed route ends clean in 32 minutes.
-- The ECO runs a third round, the same as the second, on the second's
-  extraction: the second round's reroute had added 22% and 41% of
-  capacitance beside two unchanged spans, which read 332.9 and 330.5 ps at
-  sign-off (run record top_slew_round3). After the third round the worst
-  data pin reads 291.0 ps at SS in sign-off.
-- The top's sign-off configuration lists `scan_in` into the lanes as a
-  static crossing in the functional mode, where the scan ports are out of
-  timing; the lanes' Liberty views cannot show that `scan_en` = 0
-  deselects it, and the lane's own crossings check finds no crossing there.
+| Hand-off view | Change |
+|---|---|
+| `fgx_top.lef` | M7 is obstructed only outside the reserved tracks, so a neighbour's bus can cross on the 16 reserved tracks of every period; V6 and V7 are obstructed. Pins and every other layer are unchanged. |
+| `fgx_lane_*.lib`, `fgx_top_*.lib` | `VDD` and `VSS` are supply pins (`pg_pin`, `voltage_map` at 0.63, 0.70 and 0.77 V) and every signal pin is related to them; the arcs are unchanged. |
+| `fgx_top.gds`, `fgx_lane.gds`, both SPEF | the same layout and parasitics; the files differ only in time stamps |
+| `fgx_lane.lef`, both netlists, every SDC, both pin orders | the same files |
+
+Besides the views:
+
+- `make check-top-abstract` reads the top's abstract back with the routed
+  top, and `make check-neighbour-bus` routes a neighbour's bus across it
+  and runs the kit's DRC deck on it merged with `fgx_top.gds`. Both fail on
+  release 1.0's abstract (`tests/cases/top_abstract_bloated.lef`).
+- The four-state reset bench judges every data output bit in each cycle
+  where its valid is 1, at both levels, with traffic on all eight lanes;
+  `make gatesim-cases` shows it failing on a floating data flop at each
+  level.
+- The top's ECO rounds after the first share one recipe in `flow/top.mk`,
+  and `TOP_ECO_ROUNDS` sets their number.
+- Releases are named by their commit: release 1.0 is f5b1c8c, and the tag
+  that this README used to name was never in the repository.
+
+Release 1.0 (commit f5b1c8c, run record release_1_0) closed the top, which
+had last read SIGNOFF OPEN on 19 data-slew pins (release_build), with spans
+on M7 and corner repeaters round the lanes (top_m7_corners), no M6 or M7
+global-route capacity in the cells that straddle a lane's edges
+(top_eco_pin_edges), a third ECO round (top_slew_round3), and `scan_in`
+into the lanes listed as a static crossing in the functional mode.
 
 The RTL is frozen at commit 27e0a50 (Itzehoe-FGX specification,
 Verification). At freeze the outlines are:
@@ -75,29 +78,30 @@ Verification). At freeze the outlines are:
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 105,101 cells at synthesis (8 x 12,037 + 8,805), 145,159 placed at the end (8 x 15,361 + 22,271), no logic added to reach the estimate | release_1_0 |
-| Lane cells | at most 42,000 (planned 21,000) | 12,037 after synthesis, 15,361 placed at the end | release_1_0 |
-| Top cells of its own | at most 28,000 (planned 14,000) | 8,805 after synthesis, 22,271 placed at the end | release_1_0 |
-| Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | release_1_0 (as lane_trunk_split) |
-| Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | release_1_0, `make check-lane` |
-| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | release_1_0, `make check-lane` |
-| Core clock at SS, top | 909 ps | sign-off WNS +23.8 ps (`s_axi_araddr[5]` to `s_axi_rdata[22]`), hold +8.3 ps at FF | release_1_0 |
-| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps, worst 291.0 ps in sign-off; on the flow's extraction 0 over 320 ps and 131 over 250 ps after the third ECO round (2 and 157 after the second) | release_1_0, top_slew_round3 (`scripts/span_slew.tcl`) |
-| Flat timing | setup and hold across the hierarchy | setup +32.1 ps at SS, hold +2.6 ps at FF, register to register | release_1_0, `make check-flat` |
+| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 105,101 cells at synthesis (8 x 12,037 + 8,805), 145,159 placed at the end (8 x 15,361 + 22,271), no logic added to reach the estimate | release_1_0_1 |
+| Lane cells | at most 42,000 (planned 21,000) | 12,037 after synthesis, 15,361 placed at the end | release_1_0_1 |
+| Top cells of its own | at most 28,000 (planned 14,000) | 8,805 after synthesis, 22,271 placed at the end | release_1_0_1 |
+| Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | release_1_0_1 (as lane_trunk_split) |
+| Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | release_1_0_1, `make check-lane` |
+| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | release_1_0_1, `make check-lane` |
+| Core clock at SS, top | 909 ps | sign-off WNS +23.8 ps (`s_axi_araddr[5]` to `s_axi_rdata[22]`), hold +8.3 ps at FF | release_1_0_1 |
+| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps, worst 291.0 ps in sign-off; on the flow's extraction 0 over 320 ps and 131 over 250 ps after the third ECO round (2 and 157 after the second) | release_1_0_1, top_slew_round3 (`scripts/span_slew.tcl`) |
+| Flat timing | setup and hold across the hierarchy | setup +32.1 ps at SS, hold +2.6 ps at FF, register to register | release_1_0_1, `make check-flat` |
 | Group throughput | 16 blocks a cycle | 16.0 | bench `test=workload` (f4bdde7) |
 | Lane throughput | 2 blocks a cycle | 2.0 | bench `test=workload` (f4bdde7) |
-| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0) |
-| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0) |
+| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0_1) |
+| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0_1) |
 | PHY add and remove under traffic (E2) | both latencies met, no block lost | passes in 17,041 cycles | bench `test=phy_add_remove` (f4bdde7) |
 | Skew tolerance | 328 ns planned | 352 ns by design at depth 320 | Itzehoe-FGX specification, Skew tolerance |
-| SLVT share | at most 35% of cells | lane 8.7%, top 2.3% | release_1_0 |
-| Lane utilization | 54% at start | 58.8% routed | release_1_0 |
-| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_0 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.28% VDD, 0.26% VSS; top 1.02% VDD, 1.33% VSS | release_1_0 |
-| Power at TT | | lane 35.1 mW; top 289.5 mW with the lanes (estimates: the register file's view is typical only) | release_1_0 |
-| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths on the final netlists | release_1_0, `make check-scan-shift` |
-| Reset with four-state logic | no control output unknown | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together | release_1_0, `make check-reset-x` |
-| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 2 DEF, 4 GDS, 3 LEF, 18 databases and 7 netlists of the build and hand-off folders | release_1_0, `scripts/find_withdrawn.py` in `make signoff` |
+| SLVT share | at most 35% of cells | lane 8.7%, top 2.3% | release_1_0_1 |
+| Lane utilization | 54% at start | 58.8% routed | release_1_0_1 |
+| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_0_1 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.28% VDD, 0.26% VSS; top 1.02% VDD, 1.33% VSS | release_1_0_1 |
+| Power at TT | | lane 35.1 mW; top 289.5 mW with the lanes (estimates: the register file's view is typical only) | release_1_0_1 |
+| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths on the final netlists | release_1_0_1, `make check-scan-shift` |
+| Reset with four-state logic | no control output unknown, no data bit unknown behind a high valid | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together, with traffic on all eight lanes | release_1_0_1, `make check-reset-x` |
+| M7 reservation in the abstract | 16 of every 48 M7 tracks free for a neighbour over the block | 1,936 tracks open from edge to edge, every top M7 shape obstructed; a bus of 160 nets on 10 periods routed and DRC-clean beside the top's own markers | release_1_0_1, `make check-top-abstract`, `make check-neighbour-bus` |
+| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 6 DEF, 7 GDS, 4 LEF, 18 databases and 7 netlists of the build and hand-off folders | release_1_0_1, `scripts/find_withdrawn.py` in `make signoff` |
 | Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 29 checks; top PASS, 30 checks; in `make signoff` and in `signoff run --release`, nothing pending | release_1_0 (0c78ead; --release at f5b1c8c) |
 
 The design is at `DESKEW_DEPTH` 320 with ten macros a lane rather than the
@@ -127,14 +131,15 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   bench catches 30 of 30 and 20 of 20 at the top and meets both bars at the
   lane; the lane's three survivors need a spacing of 0 or a join of a member,
   which the interface rules out.
-- Release 1.0: one `make signoff` from an empty build folder, both levels
-  SIGNOFF PASS in it and in `signoff run --release` (run record
-  release_1_0), the hand-off views written from that build.
+- Release 1.0 (f5b1c8c) and release 1.0.1 (4c227eb): each one `make
+  signoff` from an empty build folder, both levels SIGNOFF PASS in it and
+  in `signoff run --release` (run records release_1_0 and release_1_0_1),
+  the hand-off views written from that build.
 - The top: SIGNOFF PASS, 30 checks, with no pending row: data slew, scan
-  outputs, hold, IR, DRC and LVS among them (run record release_1_0). Its
+  outputs, hold, IR, DRC and LVS among them (run record release_1_0_1). Its
   detailed route ends clean, and its ECO runs three rounds, each routing
   only its own nets and what is near them.
-- The lane: SIGNOFF PASS (run records lane_trunk_split, release_1_0). Its clock tree puts
+- The lane: SIGNOFF PASS (run records lane_trunk_split, release_1_0_1). Its clock tree puts
   every gate next to its registers, splits leaves to 20 um and wide gated
   trunks before balancing, places each buffer at its loads and sizes it to
   them; every pin of the tree stays under the SDC's 100 ps. The flow
@@ -145,24 +150,31 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   the corners of every way round a lane (run record top_m7_corners).
 - Both latencies measured at the lane ports on RTL and netlists, with a
   bad-input case, in CI and in `make signoff`.
-- Four-state reset on the final netlists in every reset case, with a mutant
-  that only a reset in traffic shows.
+- Four-state reset on the final netlists in every reset case, control
+  outputs in every cycle and every data bit behind a high valid, with
+  mutants that only a reset in traffic shows and a floating data flop at
+  each level.
 - Scan ports out of functional timing at both levels, timed in shift with
   their budget; the lane's chain budget of 1,700 flops, balanced within one
   flop (Itzehoe-FGX specification, Scan).
 - Hand-off views from `make handoff`: the top's GDS with the lanes merged,
-  both abstracts, the lane's Liberty and the top's own timing model at SS,
-  TT and FF (each corner in a session of its own; the top's model checked
-  against the routed top within 2 ps by `make check-top-views`), both
+  both abstracts (the top's with the M7 reservation open, read back and
+  crossed by a neighbour's bus in `make signoff`), the lane's Liberty and
+  the top's own timing model at SS, TT and FF with supply pins (each corner
+  in a session of its own; the top's model checked against the routed top
+  within 2 ps by `make check-top-views`), both
   netlists, both SPEF, the constraints of each mode at both levels written
   out whole, and the pin orders (Itzehoe-FGX integration notes).
 - Static IR drop at both levels; DRC, LVS, equivalence, crossings, routing,
   grid, power, gatesim, the bench and mutants at both levels in sign-off.
 - The project's own checks in `make signoff`: flat timing, scan shift of
   all 19 chains, four-state reset and its bad-input cases, the latency
-  check on the top's netlist, the top's timing model, the floorplan checks
-  of both routed levels, clock skew and insertion at the top, the bump feed
-  points, and the withdrawn shape.
+  check on the top's netlist, the top's timing model, the top's abstract
+  and a neighbour's bus across it, the floorplan checks of both routed
+  levels, clock skew and insertion at the top, the bump feed points, and
+  the withdrawn shape.
+- The top's ECO rounds after the first share one recipe, with their number
+  in `TOP_ECO_ROUNDS`.
 
 ### Open
 
@@ -186,18 +198,33 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   the router's source, not the installed build's. Why the second route's
   guides no longer joined that net's pins was not traced; the ECO routes
   again in a new session instead.
-- The recipes of the top's second and third ECO rounds in `flow/top.mk`
-  repeat each other line for line (the `duplicates` tool lists them); they
-  were left as they ran in the release.
 - The sign-off's own latency figures remain the port sum split by design
   values, since its bench may not reach inside the design; `make
   check-latency` carries the measurement.
-- The top's timing models carry no derates, uncertainty or exceptions, and
-  list VDD and VSS as plain input pins (Itzehoe-FGX integration notes).
-- A lane whose multiframe start comes a word or more after the first lane's
-  joins a multiframe later after a core reset, which the four-state reset
-  bench had to allow for with skews of 0 and 1 block; the specification's
-  group-start example assumes the write sides were already on.
+- The top's timing models carry no derates, uncertainty or exceptions
+  (Itzehoe-FGX integration notes). Their supply pins were read by OpenSTA
+  only, since no other timer is installed.
+- The neighbour's bus is routed on 10 of the 121 reservation periods (160
+  of 1,936 tracks), because a route of every third period took 19 minutes;
+  the abstract's readback covers every track. The kit's DRC deck flags the
+  top's own via arrays in the bus's windows (143,413 markers, classes that
+  sign-off accepts as a stock block's), so the bus check passes on no
+  marker beyond the top alone. That comparison has not been seen to fail on
+  a bad input of its own, since the bad abstract fails the route first.
+- The lines that find the reservation corridors in the database stand in
+  three scripts (`flow/lib/top_abstract.tcl`,
+  `scripts/check_top_abstract.tcl`, `scripts/neighbour_bus.tcl`), which the
+  `duplicates` tool lists; they were left as they ran in the release.
+- The group starts with the first lane alone after a core reset, or when
+  lanes are enabled together, since the aligner waits only for lanes whose
+  write side is on, and a write side starts at the lane's own multiframe
+  start. Every later lane joins a group multiframe later, and the
+  specification's group-start case holds only for skews under one word.
+  `make check-group-start` (four runs of the top's bench, outside CI and
+  sign-off) fails all four on this RTL (run record group_start_rtl_1_0_1),
+  and the alignment-loop model's check of that case fails under the same
+  rule (`make model-findings`, `FIX_START_LOCKED`). The four-state reset
+  bench keeps its skews at 0 and 1 block because of it.
 - The flow gives `scan_en`, `test_mode` and the reset pins two cycles at the
   top in the flow's SDC only. The sign-off modes hold them by case analysis,
   and the scan shift bench asserts that they change only in 10 ns shift
@@ -229,17 +256,18 @@ global placement with the floorplan, scan and withdrawn-shape checks, and
 `make` rebuilds both levels to GDS and collects the hand-off views in
 `build/handoff`. `make signoff` does the same, then runs `signoff run` at
 both levels and the project's own checks, and fails at the end on any miss.
-It took 4 h 32 min at 8 threads in the run record release_1_0: the lane 1 h
-27 min (80 min of it in detailed route), the top 1 h 57 min (detailed route
-32 min, the ECO's three rounds 37, 22 and 14 min), sign-off 31 min and our
-checks 37 min. Where the ECO's route ends on markers of its own,
+It took 4 h 47 min at 8 threads in the run record release_1_0_1: the lane
+1 h 30 min (82 min of it in detailed route), the top 1 h 53 min (detailed route 31 min, the ECO's three rounds 36, 22 and 14 min), sign-off 29 min and our checks 55 min.
+Where the ECO's route ends on markers of its own,
 `flow/lib/eco_sessions.sh` runs it again in a new session, at most twice.
 `make top-final-image lane-final-image` draws the routed pictures.
 Other targets: `make lane-place`, `make top-place`,
 `make synth-study`, `make model`, `make check-flat`, `make
 check-scan-shift`, `make check-reset-x`, `make gatesim-cases`, `make
 check-latency`, `make check-latency-gates`, `make check-top-final`, `make
-check-top-clock`, `make check-top-views`, `make check-lane`.
+check-top-clock`, `make check-top-views`, `make check-top-abstract`, `make
+check-neighbour-bus`, `make check-lane`, and `make check-group-start`, whose
+four runs fail on this RTL (see the open items).
 Set `THREADS` to pin the tool thread count (default 8). The top's stages
 read the routed lane's hand-off views and wait for them; `LANE_VIEWS=views_early`
 runs them on the placed lane's early views instead (`make lane-views-early`).
