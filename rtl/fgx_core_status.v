@@ -47,13 +47,13 @@ module fgx_core_status (
     output reg  [7:0]  rx_c,
     output reg  [7:0]  rx_cr,
     output reg  [7:0]  cal_received,
-    output reg  [7:0]  lane_cal_in_use
+    output reg  [7:0]  lane_cal_in_use,
+    output reg  [7:0]  loss_of_signal
 );
 
     // Lane status capture
     reg [7:0]  frame_lock;
     reg [7:0]  mf_lock;
-    reg [7:0]  loss_of_signal;
     reg [7:0]  write_on;
     reg [7:0]  overflow;
     reg [71:0] fill;

@@ -20,6 +20,7 @@ module fgx_group_aligner (
     input  wire [7:0] sts_wr_on,
     input  wire [7:0] sts_mf_lock,
     input  wire [7:0] sts_los,
+    input  wire [7:0] lane_los,
     output reg  [7:0] aln_read,
     output reg  [7:0] aln_join,
 
@@ -127,11 +128,13 @@ module fgx_group_aligner (
         end
     end
 
-    // Group start
+    // Group start. Lanes reach their multiframe starts at their own skews, so
+    // the start also waits for a lane with signal whose write side is still off,
+    // until the earliest valid marker would expire.
     wire [7:0] candidates = enabled & ~members & ~refused;
     wire [7:0] start_markers = candidates & valid_marker;
     wire       start = !running && start_markers != 8'd0
-                       && ((candidates & write_on & ~valid_marker) == 8'd0 || (start_markers & expiring) != 8'd0);
+                       && ((candidates & ~lane_los & ~valid_marker) == 8'd0 || (start_markers & expiring) != 8'd0);
 
     // Read decision, and the pause in front of a boundary
     reg        at_boundary;

@@ -153,6 +153,7 @@ module fgx_top (
     wire [7:0] rx_cr;
     wire [7:0] cal_received;
     wire [7:0] lane_cal_in_use;
+    wire [7:0] loss_of_signal;
 
     fgx_core_status u_core_status (
         .core_clk          (core_clk),
@@ -191,7 +192,8 @@ module fgx_top (
         .rx_c              (rx_c),
         .rx_cr             (rx_cr),
         .cal_received      (cal_received),
-        .lane_cal_in_use   (lane_cal_in_use)
+        .lane_cal_in_use   (lane_cal_in_use),
+        .loss_of_signal    (loss_of_signal)
     );
 
     // Group aligner
@@ -208,6 +210,7 @@ module fgx_top (
         .sts_wr_on         (sts_wr_on),
         .sts_mf_lock       (sts_mf_lock),
         .sts_los           (sts_los),
+        .lane_los          (loss_of_signal),
         .aln_read          (aln_read),
         .aln_join          (aln_join),
         .enabled           (enabled),
