@@ -411,13 +411,15 @@ read of the group, modulo 128 x S, and a read at count 0 is a group
 multiframe boundary.
 
 The group starts when at least one enabled lane that is not refused has a
-valid marker, and either every enabled lane that is not refused and has
-``sts_wr_on`` has a valid marker too, or one of the valid
-markers has reached a count of ``DESKEW_DEPTH - 9`` and would expire next.
-The lanes with a valid marker join with the first read, and the others are
-added later like added PHYs. A dead lane, a lane that has not reached its
-first multiframe start, or a lane beyond the skew tolerance therefore never
-holds the group back.
+valid marker, and either every enabled lane that is not refused and has no
+loss of signal (``sts_los`` at 0, as the status block captures it) has a
+valid marker too, or one of the valid markers has reached a count of
+``DESKEW_DEPTH - 9`` and would expire next. The lanes with a valid marker
+join with the first read, and the others are added later like added PHYs.
+A lane whose write side is not on yet is waited for, since lanes reach
+their first multiframe starts at their skews. A dead lane never holds the
+group back, and a lane beyond the skew tolerance, or one that never reaches
+a multiframe start, holds it only until a valid marker would expire.
 
 At each boundary read:
 

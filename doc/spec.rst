@@ -219,11 +219,21 @@ lanes read their multiframe-start entries at edge 8. At that moment lane 0
 holds 30 + 5 = 35 entries that were written and not read, and it keeps that
 fill for as long as the skew stays.
 
+After a core reset, or when the lanes are enabled together, each lane
+reaches its first multiframe start at its own skew, and its ``sts_wr_on``
+rises only then. The start therefore waits for every enabled lane that is
+not refused and has no loss of signal, whether its write side runs yet or
+not. In the example above lane 2's write side is still off when lane 0's
+marker arrives, and the group waits the 30 entries for it.
+
 The start does not wait for a lane that cannot deliver a marker in time. A
-lane without frame lock or with loss of signal is not waited for at all, and
-when one valid marker reaches a count of ``DESKEW_DEPTH - 9`` (311) and would
-expire next, the group starts with the lanes that have a valid marker. The
-others are then added like added PHYs. Take lane 0 leading lane 3 by 315
+lane with loss of signal is not waited for at all, and when one valid marker
+reaches a count of ``DESKEW_DEPTH - 9`` (311) and would expire next, the
+group starts with the lanes that have a valid marker. The others are then
+added like added PHYs. A lane with signal that never reaches a multiframe
+start (one that cannot find frame lock, say) holds every start that long,
+and the earliest lane then starts with about 311 entries in its buffer, as
+after a pause that ends at the limit. Take lane 0 leading lane 3 by 315
 entries. Lane 0's marker reaches 311 before lane 3's marker arrives, so the
 group starts with lane 0 alone. At the next boundary lane 3 is late, but lane
 0's credits already stand at the limit, so the aligner does not pause and
@@ -1246,9 +1256,8 @@ At this revision ``make model`` gives:
      - no error
 
 Both ran with ``MODEL_THREADS=3``. Their nine counterexamples are rows M1
-to M9 of the design review. The interface has taken the rules of M1 to M8,
-and M9's, that a start also waits for lanes with signal whose write side is
-not on yet, is open. The models also needed rules
+to M9 of the design review. The interface has taken every rule they proposed,
+M9's since release 1.1. The models also needed rules
 where the interface was silent, and the design keeps them:
 
 .. list-table::

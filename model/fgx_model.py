@@ -657,8 +657,7 @@ class Group:
         if not self.running:
             if self.rules.start_without_late_lanes:
                 starters = [i for i in range(count) if self.enabled[i] and valid[i] and not self.refused[i]]
-                waiting = any(self.enabled[i] and not self.refused[i] and not valid[i]
-                              and self.lanes[i].locator.frame_lock and not self.lanes[i].los
+                waiting = any(self.enabled[i] and not self.refused[i] and not valid[i] and not self.lanes[i].los
                               for i in range(count))
                 expiring = any(self.marker_count[i] >= self.limit - 1 for i in starters)
                 if waiting and not expiring:
