@@ -1,9 +1,9 @@
 # The top's abstract for chip integration, with the M7 reservation open
 TOP_ABSTRACT := $(TOP_BUILD)/views/fgx_top.lef
 
-$(TOP_ABSTRACT): $(TOP_BUILD)/6_final.odb flow/lib/top_abstract.tcl $(TOP_FLOW_LIB)
+$(TOP_ABSTRACT): $(TOP_FINAL).odb flow/lib/top_abstract.tcl $(TOP_FLOW_LIB)
 	@mkdir -p $(@D)
-	@$(TOP_ENV) ABSTRACT_DB=$(TOP_BUILD)/6_final.odb ABSTRACT_OUT=$@ \
+	@$(TOP_ENV) ABSTRACT_DB=$(TOP_FINAL).odb ABSTRACT_OUT=$@ \
 	  $(OPENROAD) flow/lib/top_abstract.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 
 .PHONY: top-abstract check-top-abstract check-neighbour-bus
@@ -14,7 +14,7 @@ top-abstract: $(TOP_ABSTRACT)
 # rebuild, and the scripts fail on a missing file.
 ABSTRACT_CHECKS := $(TOP_BUILD)/abstract
 ABSTRACT_BAD := tests/cases/top_abstract_bloated.lef
-CHECK_TOP_ABSTRACT = $(TOP_ENV) CHECK_DB=$(TOP_BUILD)/6_final.odb CHECK_LEF=$(1) $(OPENROAD) scripts/check_top_abstract.tcl
+CHECK_TOP_ABSTRACT = $(TOP_ENV) CHECK_DB=$(TOP_FINAL).odb CHECK_LEF=$(1) $(OPENROAD) scripts/check_top_abstract.tcl
 
 # The abstract read back against the routed top, then the release 1.0
 # abstract, with the whole of M7 obstructed, seen to fail
@@ -44,8 +44,8 @@ NEIGHBOUR_DRC = klayout -b -rd in_gds=$(NEIGHBOUR)/$(1)_windows.gds -rd report_f
 check-neighbour-bus:
 	@rm -rf $(NEIGHBOUR) && mkdir -p $(NEIGHBOUR)/bad
 	@test -f $(TOP_ABSTRACT) || { echo "FAIL neighbour_bus: no $(TOP_ABSTRACT)"; exit 1; }
-	@test -f $(TOP_BUILD)/6_final.gds || { echo "FAIL neighbour_bus: no $(TOP_BUILD)/6_final.gds"; exit 1; }
-	@NEIGHBOUR_STEP=die NEIGHBOUR_DB=$(TOP_BUILD)/6_final.odb $(call NEIGHBOUR_RUN,$(NEIGHBOUR)) > $(NEIGHBOUR)/die.log 2>&1 \
+	@test -f $(TOP_FINAL).gds || { echo "FAIL neighbour_bus: no $(TOP_FINAL).gds"; exit 1; }
+	@NEIGHBOUR_STEP=die NEIGHBOUR_DB=$(TOP_FINAL).odb $(call NEIGHBOUR_RUN,$(NEIGHBOUR)) > $(NEIGHBOUR)/die.log 2>&1 \
 	  || { tail -5 $(NEIGHBOUR)/die.log; echo "FAIL neighbour_bus: no test die"; exit 1; }
 	@grep -h '^neighbour die' $(NEIGHBOUR)/die.log
 	@NEIGHBOUR_STEP=route NEIGHBOUR_LEF=$(TOP_ABSTRACT) NEIGHBOUR_DIR=$(NEIGHBOUR) \
@@ -57,7 +57,7 @@ check-neighbour-bus:
 	  --output $(NEIGHBOUR)/klayout.lyt --reference-dir $(NEIGHBOUR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_ABSTRACT) > $(NEIGHBOUR)/lyt.log
 	@GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=neighbour -rd in_def=$(NEIGHBOUR)/neighbour.def \
-	  -rd in_files=$(TOP_BUILD)/6_final.gds -rd seal_file="" -rd out_file=$(NEIGHBOUR)/neighbour.gds \
+	  -rd in_files=$(TOP_FINAL).gds -rd seal_file="" -rd out_file=$(NEIGHBOUR)/neighbour.gds \
 	  -rd tech_file=$(NEIGHBOUR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(NEIGHBOUR)/stream.log 2>&1 \
 	  || { tail -5 $(NEIGHBOUR)/stream.log; echo "FAIL neighbour_bus: no merged stream"; exit 1; }
 	@! grep -E 'Invalid via|not found in LEF' $(NEIGHBOUR)/stream.log || { echo "FAIL neighbour_bus: the stream lost shapes"; exit 1; }
@@ -69,7 +69,7 @@ check-neighbour-bus:
 	  || { tail -5 $(NEIGHBOUR)/bus_drc.log $(NEIGHBOUR)/top_drc.log; echo "FAIL neighbour_bus: the DRC deck did not run"; exit 1; }
 	@cat $(NEIGHBOUR)/drc.time
 	@python3 scripts/neighbour_drc.py $(NEIGHBOUR)/bus_drc.lyrdb $(NEIGHBOUR)/top_drc.lyrdb
-	@NEIGHBOUR_STEP=die NEIGHBOUR_EVERY=1000 NEIGHBOUR_DB=$(TOP_BUILD)/6_final.odb $(call NEIGHBOUR_RUN,$(NEIGHBOUR)/bad) > $(NEIGHBOUR)/bad/die.log 2>&1 \
+	@NEIGHBOUR_STEP=die NEIGHBOUR_EVERY=1000 NEIGHBOUR_DB=$(TOP_FINAL).odb $(call NEIGHBOUR_RUN,$(NEIGHBOUR)/bad) > $(NEIGHBOUR)/bad/die.log 2>&1 \
 	  || { tail -5 $(NEIGHBOUR)/bad/die.log; echo "FAIL neighbour_bus_case: no test die"; exit 1; }
 	@if NEIGHBOUR_STEP=route NEIGHBOUR_ITERATIONS=1 NEIGHBOUR_LEF=$(ABSTRACT_BAD) NEIGHBOUR_DIR=$(NEIGHBOUR)/bad \
 	  $(call NEIGHBOUR_RUN,$(NEIGHBOUR)/bad) > $(NEIGHBOUR)/bad/route.log 2>&1; then \

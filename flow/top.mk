@@ -7,21 +7,46 @@ TOP_MODULES := fgx_top fgx_group_aligner fgx_cal_sequencer fgx_axi_regs fgx_core
 RTL_FILES_fgx_top = $(wildcard $(patsubst %,$(RTL_DIR)/%.v,$(TOP_MODULES)))
 TOP_BLACK_BOXES := $(RTL_DIR)/fgx_lane.v
 
-# Synthesis, with the lanes as black boxes
-$(TOP_BUILD)/1_synth.stamp: FORCE $(TOP_BUILD)/macros.tcl $(SLOW_LIBS)
-	$(call stamp,flow/synth.tcl $(TOP_BUILD)/macros.tcl $(RTL_FILES_fgx_top) $(TOP_BLACK_BOXES) $(wildcard $(RTL_DIR)/*.vh),fgx_top $(VT_LIST) $(CORE_PERIOD_PS))
+# Release 1.1 is a functional patch on release 1.0.1's routed top. The
+# stages up to 6_final build that top from release 1.0.1's RTL, which make
+# reads from the repository's history at its commit; the patch stage
+# (7_patch) then changes it to the RTL in rtl/. The lanes are the same in
+# both releases.
+TOP_BASE_COMMIT := 4c227eb
+TOP_BASE_RTL := $(TOP_BUILD)/base_rtl
+RTL_FILES_fgx_top_base = $(patsubst %,$(TOP_BASE_RTL)/%.v,$(TOP_MODULES))
 
-$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@echo "synthesis of fgx_top"
-	@DESIGN=fgx_top OUTPUT=$@ BUILD_DIR=$(@D) PERIOD_PS=$(CORE_PERIOD_PS) MACRO_LIST=$(@D)/macros.tcl \
+$(TOP_BASE_RTL)/files.stamp: FORCE
+	@mkdir -p $(@D)
+	@git archive --format=tar $(TOP_BASE_COMMIT) $(RTL_DIR) | tar -x -C $(@D) --strip-components=1 \
+	  || { echo "release 1.0.1's RTL (commit $(TOP_BASE_COMMIT)) is not in this repository's history"; exit 1; }
+	$(call stamp,$(RTL_FILES_fgx_top_base) $(TOP_BASE_RTL)/fgx_defs.vh,$(TOP_BASE_COMMIT))
+
+# Synthesis, with the lanes as black boxes: $(1) build folder, $(2) RTL
+# files, $(3) include folder, $(4) stamp of the files
+define top_synth_rules
+$(1)/1_synth.stamp: FORCE $(1)/macros.tcl $(SLOW_LIBS) $(4)
+	$$(call stamp,flow/synth.tcl $(1)/macros.tcl $(2) $(TOP_BLACK_BOXES) $(3)/fgx_defs.vh,fgx_top $(VT_LIST) $(CORE_PERIOD_PS))
+
+$(1)/1_synth.v: $(1)/1_synth.stamp
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@echo "synthesis of fgx_top from $(3)"
+	@DESIGN=fgx_top OUTPUT=$$@ BUILD_DIR=$$(@D) PERIOD_PS=$(CORE_PERIOD_PS) MACRO_LIST=$$(@D)/macros.tcl \
 	  SYNTH_LIBS="$(SLOW_LIBS)" FLOP_VT=$(FLOP_VT) FLOP_VT_TAG=$(FLOP_VT_TAG) FLOW_HOME=$(FLOW_HOME) \
-	  RTL_FILES="$(RTL_FILES_fgx_top)" RTL_INCLUDE="$(RTL_DIR)" BLACK_BOX_FILES="$(TOP_BLACK_BOXES)" \
-	  $(YOSYS) -l $(@D)/logs/1_synth.log -c flow/synth.tcl
-	@python3 scripts/check_top_cells.py $(@D)/reports/synth_stat.json > $(@D)/reports/synth_cells.txt; status=$$?; cat $(@D)/reports/synth_cells.txt; exit $$status
+	  RTL_FILES="$(2)" RTL_INCLUDE="$(3)" BLACK_BOX_FILES="$(TOP_BLACK_BOXES)" \
+	  $(YOSYS) -l $$(@D)/logs/1_synth.log -c flow/synth.tcl
+	@python3 scripts/check_top_cells.py $$(@D)/reports/synth_stat.json > $$(@D)/reports/synth_cells.txt; status=$$$$?; cat $$(@D)/reports/synth_cells.txt; exit $$$$status
+endef
 
-.PHONY: top-synth
+# The top's layout from release 1.0.1's RTL, and the RTL of rtl/ alone,
+# which sign-off's equivalence check holds the patched netlist to
+TOP_RTL_BUILD := build/fgx_top_rtl
+$(eval $(call top_synth_rules,$(TOP_BUILD),$(RTL_FILES_fgx_top_base),$(TOP_BASE_RTL),$(TOP_BASE_RTL)/files.stamp))
+$(eval $(call top_synth_rules,$(TOP_RTL_BUILD),$(RTL_FILES_fgx_top),$(RTL_DIR),))
+
+.PHONY: top-synth top-rtl-synth
 top-synth: $(TOP_BUILD)/1_synth.v
+top-rtl-synth: $(TOP_RTL_BUILD)/1_synth.v
 
 # Physical stages, on the lane's views: the hand-off views of the routed
 # lane, which the top's floorplan waits for, or with LANE_VIEWS=views_early
@@ -78,8 +103,8 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb
 
 # The routed top against the same targets, its own cells under the routed ceiling
 .PHONY: check-top-final
-check-top-final: $(TOP_BUILD)/6_final.odb
-	@$(call CHECK_TOP_FLOORPLAN,$(TOP_BUILD)/6_final.odb,$(TOP_BUILD)/reports/scan_chains.txt,final) \
+check-top-final: $(TOP_BUILD)/7_patch.odb
+	@$(call CHECK_TOP_FLOORPLAN,$(TOP_BUILD)/7_patch.odb,$(TOP_BUILD)/reports/scan_chains.txt,final) \
 	  > $(TOP_BUILD)/reports/check_final.txt 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SKIP)|floorplan check' $(TOP_BUILD)/reports/check_final.txt; exit $$status
 
@@ -187,6 +212,58 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	@$(call TOP_SUMMARY,6_final)
 	$(foreach round,$(wordlist 2,$(TOP_ECO_ROUNDS),1 2 3 4 5 6 7 8 9),$(call top_eco_round,$(round)))
 
+# The patch of release 1.1 on release 1.0.1's routed top (flow/fgx_top/patch.tcl),
+# as one more ECO session: its cells go to free sites next to the pins that
+# they join, every other cell keeps its size and place, and only the nets
+# that it touches and their neighbours are routed again. The database of
+# 6_final stays as the patch's start, which sign-off's frozen check reads.
+TOP_PATCH := flow/fgx_top/patch.tcl
+TOP_FINAL := $(TOP_BUILD)/7_patch
+
+$(TOP_BUILD)/7_patch.stamp: FORCE $(TOP_BUILD)/6_final.odb
+	$(call stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_PATCH) scripts/start_patch.py flow/lib/patch.tcl flow/lib/eco.tcl \
+	  flow/lib/eco_sessions.sh flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB))
+
+$(TOP_FINAL).odb: $(TOP_BUILD)/7_patch.stamp
+	@echo "patch of fgx_top ($(TOP_PATCH))"
+	@python3 scripts/start_patch.py $(TOP_BUILD)/6_final.v --libs $(TYPICAL_LIBS) -o $(TOP_BUILD)/reports/7_patch_generated.tcl
+	@cmp -s $(TOP_BUILD)/reports/7_patch_generated.tcl $(TOP_PATCH) || { diff $(TOP_PATCH) $(TOP_BUILD)/reports/7_patch_generated.tcl | head; \
+	  echo "$(TOP_PATCH) is not what scripts/start_patch.py writes for this build's 6_final.v"; exit 1; }
+	@rm -rf $(TOP_BUILD)/patch && mkdir -p $(TOP_BUILD)/patch/reports $(TOP_BUILD)/patch/logs
+	@cp $(TOP_BUILD)/macros.tcl $(TOP_BUILD)/patch/
+	@cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/patch/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/patch/6_1_fill.spef
+	@/usr/bin/time -f "7_patch: %e s" -o $(TOP_BUILD)/reports/7_patch.time \
+	  env $(TOP_ENV) BUILD_DIR=$(TOP_BUILD)/patch ECO_ROUND=patch ECO_PATCH=$(TOP_PATCH) flow/lib/eco_sessions.sh $(OPENROAD) \
+	  > $(TOP_BUILD)/logs/7_patch.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_patch.log; exit 1; }
+	@$(call TOP_SUMMARY,7_patch)
+	@grep -h '^patch check' $(TOP_BUILD)/logs/7_patch.log
+	@for suffix in odb def v spef; do mv $(TOP_BUILD)/patch/6_final.$$suffix $(TOP_FINAL).$$suffix; done
+	@for report in boxes summary.txt timing.txt internal.txt; do \
+	  mv $(TOP_BUILD)/patch/reports/6_final.$$report $(TOP_BUILD)/reports/7_patch.$$report; done
+	@mv $(TOP_BUILD)/patch/reports/6_patch_check.txt $(TOP_BUILD)/reports/7_patch_check.txt
+
+# The patched top's logic against the netlist of the new RTL, flop by flop
+# on random register values (the unpatched top must differ), and the patch
+# read back against its database (a patch with three faults must fail)
+CHECK_PATCH = $(TOP_ENV) CHECK_DB=$(1) CHECK_PATCH=$(2) CHECK_REPORT=$(3) $(OPENROAD) scripts/check_patch.tcl
+START_PATCH_COMPARE = python3 scripts/start_patch.py $(1) --libs $(TYPICAL_LIBS) --compare $(TOP_RTL_BUILD)/1_synth.v
+
+.PHONY: check-patch
+check-patch: $(TOP_RTL_BUILD)/1_synth.v
+	@test -f $(TOP_FINAL).odb || { echo "FAIL patch: no $(TOP_FINAL).odb"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/cases
+	@! $(call START_PATCH_COMPARE,$(TOP_BUILD)/6_final.v) > $(TOP_BUILD)/cases/patch_function.txt 2>&1
+	@grep -q '^FAIL patch_function: .* [1-9][0-9]* differences' $(TOP_BUILD)/cases/patch_function.txt
+	@! $(call CHECK_PATCH,$(TOP_FINAL).odb,tests/cases/patch_bad.tcl,$(TOP_BUILD)/cases/patch_bad.txt) > $(TOP_BUILD)/cases/patch_bad.log 2>&1
+	@grep -q '^FAIL net no_such_net is not in the database' $(TOP_BUILD)/cases/patch_bad.txt
+	@grep -q '^FAIL removed cell .* is still in the database' $(TOP_BUILD)/cases/patch_bad.txt
+	@grep -q '^FAIL .* is on .*, not on ' $(TOP_BUILD)/cases/patch_bad.txt
+	@echo "patch cases: the unpatched top differs from the new RTL, the bad patch fails"
+	@$(call START_PATCH_COMPARE,$(TOP_FINAL).v) > $(TOP_BUILD)/reports/patch_function.txt 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) patch_function:' $(TOP_BUILD)/reports/patch_function.txt || { echo "FAIL patch_function: no verdict"; status=1; }; \
+	  $(call CHECK_PATCH,$(TOP_FINAL).odb,$(TOP_PATCH),$(TOP_BUILD)/reports/patch_check.txt) > $(TOP_BUILD)/reports/patch_check.log 2>&1 || status=1; \
+	  tail -n 1 $(TOP_BUILD)/reports/patch_check.txt; exit $$status
+
 # Stream with the lane's own layout as its cell. The kit's register file
 # has no layout, so its cell is allowed to stay empty. The lane's files are
 # read, never made, here: they stand in stamps and recipes only, since a
@@ -197,38 +274,39 @@ TOP_STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
   $(shell tclsh <<< 'source $(TOP_BUILD)/macros.tcl; puts $$macro_lefs') $(TOP_LANE_VIEWS)/fgx_lane.lef
 
-$(TOP_BUILD)/6_gds.stamp: FORCE $(TOP_BUILD)/6_final.odb
-	$(call stamp,$(TOP_BUILD)/6_final.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/fgx_lane.lef)
+$(TOP_BUILD)/6_gds.stamp: FORCE $(TOP_FINAL).odb
+	$(call stamp,$(TOP_FINAL).def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/fgx_lane.lef)
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_gds.stamp
+$(TOP_FINAL).gds: $(TOP_BUILD)/6_gds.stamp
 	@echo "stream of fgx_top with $(TOP_LANE_GDS)"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/klayout.lyt --reference-dir $(TOP_BUILD) --lef-files $(TOP_STREAM_LEFS) > $(TOP_BUILD)/logs/6_lyt.log
 	@GDS_ALLOW_EMPTY='fakeregfile_.*' /usr/bin/time -f "6_gds: %e s" -o $(TOP_BUILD)/reports/6_gds.time \
-	  klayout -zz -rd design_name=fgx_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  klayout -zz -rd design_name=fgx_top -rd in_def=$(TOP_FINAL).def \
 	  -rd in_files="$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds) $(TOP_LANE_GDS)" \
-	  -rd seal_file="" -rd out_file=$(TOP_BUILD)/6_final.tmp.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(TOP_FINAL).tmp.gds -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
-	@mv $(TOP_BUILD)/6_final.tmp.gds $@
+	@mv $(TOP_FINAL).tmp.gds $@
 
 # Picture of the routed top
-$(TOP_BUILD)/reports/6_final.png: $(TOP_BUILD)/6_final.odb flow/lib/layout_image.py
-	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/6_final.boxes -rd png=$@
+$(TOP_BUILD)/reports/7_patch.png: $(TOP_FINAL).odb flow/lib/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/7_patch.boxes -rd png=$@
 
-.PHONY: top-cts top-global-route top-route top-gds top-final-image
+.PHONY: top-cts top-global-route top-route top-patch top-gds top-final-image
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/6_final.odb
-top-gds: $(TOP_BUILD)/6_final.gds
-top-final-image: $(TOP_BUILD)/reports/6_final.png
+top-patch: $(TOP_FINAL).odb
+top-gds: $(TOP_FINAL).gds
+top-final-image: $(TOP_BUILD)/reports/7_patch.png
 
 # Own clock check: insertion and skew at the top's registers, its port
 # registers and the lanes' clock pins, at every corner in both modes. It
 # reads the final layout with its parasitics, or another stage's database
 # (TOP_CLOCK_STAGE=4_cts) with estimates.
-TOP_CLOCK_STAGE ?= 6_final
+TOP_CLOCK_STAGE ?= 7_patch
 CHECK_TOP_CLOCK = $(TOP_ENV) CHECK_DB=$(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb CHECK_CORNER=$(1) CHECK_MODE=$(2) \
-  CHECK_SPEF=$(if $(filter 6_final,$(TOP_CLOCK_STAGE)),$(TOP_BUILD)/6_final.spef) $(OPENROAD) scripts/check_top_clock.tcl
+  CHECK_SPEF=$(if $(filter 7_patch,$(TOP_CLOCK_STAGE)),$(TOP_FINAL).spef) $(OPENROAD) scripts/check_top_clock.tcl
 
 .PHONY: check-top-clock
 check-top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb $(TYPICAL_LIBS)
@@ -244,8 +322,8 @@ check-top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb $(TYPICAL_LIBS)
 # match the bump array over the routed top's M9 straps
 .PHONY: check-power-sources
 check-power-sources:
-	@test -f $(TOP_BUILD)/6_final.def || { echo "FAIL power_sources: no $(TOP_BUILD)/6_final.def"; exit 1; }
-	@python3 scripts/bump_sources.py $(TOP_BUILD)/6_final.def -o $(TOP_BUILD)/reports/power_sources.toml
+	@test -f $(TOP_FINAL).def || { echo "FAIL power_sources: no $(TOP_FINAL).def"; exit 1; }
+	@python3 scripts/bump_sources.py $(TOP_FINAL).def -o $(TOP_BUILD)/reports/power_sources.toml
 	@if cmp -s $(TOP_BUILD)/reports/power_sources.toml signoff/fgx_top_power.toml; then \
 	  echo "PASS power_sources: signoff/fgx_top_power.toml matches the routed top"; \
 	else echo "FAIL power_sources: signoff/fgx_top_power.toml differs from the routed top's bumps"; exit 1; fi
@@ -255,16 +333,16 @@ check-power-sources:
 TOP_VIEWS := $(TOP_BUILD)/views
 TOP_MODELS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/fgx_top_$(corner).lib)
 
-$(TOP_VIEWS)/fgx_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_LANE_VIEWS)/fgx_lane_%.lib $(TOP_FLOW_LIB) \
+$(TOP_VIEWS)/fgx_top_%.lib: $(TOP_FINAL).odb $(TOP_LANE_VIEWS)/fgx_lane_%.lib $(TOP_FLOW_LIB) \
   flow/lib/views.tcl constraints/fgx_top_views.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 	@mkdir -p $(@D)
-	@$(TOP_ENV) VIEW_DB=$(TOP_BUILD)/6_final.odb VIEW_SPEF=$(TOP_BUILD)/6_final.spef VIEW_DIR=$(@D) VIEW_CORNER=$* \
+	@$(TOP_ENV) VIEW_DB=$(TOP_FINAL).odb VIEW_SPEF=$(TOP_FINAL).spef VIEW_DIR=$(@D) VIEW_CORNER=$* \
 	  VIEW_TREE=1 VIEW_SDC=constraints/fgx_top_views.sdc VIEW_BLOCK_LIBS=$(TOP_LANE_VIEWS)/fgx_lane_$*.lib \
 	  $(OPENROAD) flow/lib/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@grep -h 'view:' $(@D)/$*.log
 
 # The top's constraints in each mode, written out whole for hand-off
-$(TOP_VIEWS)/fgx_top_%.sdc: $(TOP_BUILD)/6_final.odb flow/lib/mode_sdc.tcl constraints/fgx_top.sdc constraints/fgx_top_%.sdc \
+$(TOP_VIEWS)/fgx_top_%.sdc: $(TOP_FINAL).odb flow/lib/mode_sdc.tcl constraints/fgx_top.sdc constraints/fgx_top_%.sdc \
   $(TOP_LANE_FILES)
 	@mkdir -p $(@D)
 	@$(TOP_ENV) VIEW_DB=$< MODE_SDC=constraints/fgx_top_$*.sdc MODE_OUT=$@ \
@@ -272,8 +350,8 @@ $(TOP_VIEWS)/fgx_top_%.sdc: $(TOP_BUILD)/6_final.odb flow/lib/mode_sdc.tcl const
 
 # Each model against the routed top's own timing at its corner, after the
 # check is seen to fail on a doctored copy of the slow one
-CHECK_TOP_VIEWS = $(TOP_ENV) CHECK_LIB=$(1) CHECK_CORNER=$(2) CHECK_DB=$(TOP_BUILD)/6_final.odb \
-  CHECK_SPEF=$(TOP_BUILD)/6_final.spef $(OPENROAD) scripts/check_top_views.tcl
+CHECK_TOP_VIEWS = $(TOP_ENV) CHECK_LIB=$(1) CHECK_CORNER=$(2) CHECK_DB=$(TOP_FINAL).odb \
+  CHECK_SPEF=$(TOP_FINAL).spef $(OPENROAD) scripts/check_top_views.tcl
 
 .PHONY: top-views check-top-views
 top-views: $(TOP_MODELS)

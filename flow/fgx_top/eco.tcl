@@ -48,6 +48,17 @@ set eco_span_um 40.0
 # Each lane feed gets delay buffers towards a lead of lane_lead_ps at SS,
 # as long as the lane stays early at FF.
 set lane_lead_ps 20.0
+
+# A functional patch changes logic alone: no clock, slew or setup step, so
+# that every cell it does not name keeps its size and place. Hold is
+# repaired only where it is missed, since the third round leaves some paths
+# between 0 and eco_hold_margin that sign-off passes.
+if {$eco_patch ne ""} {
+  set eco_clock_slew_ps 0
+  set eco_repair_design 0
+  set eco_setup_margin ""
+  set eco_hold_margin 0.0
+}
 proc eco_lane_lead {} {
   global lane_views lane_master lane_lead_ps
   source flow/lib/top_clock.tcl
@@ -327,7 +338,8 @@ proc eco_span_repeaters {nets} {
 }
 
 proc eco_level_clock {} {
-  global eco_round slow_nets
+  global eco_round slow_nets eco_patch
+  if {$eco_patch ne ""} return
   set ::span_left {}
   if {$eco_round == 1} {
     if {[info exists slow_nets]} { eco_split_leaves $slow_nets }

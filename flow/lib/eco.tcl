@@ -10,7 +10,9 @@ set eco_clock_upsize {}
 set eco_clock_move_um 8.0
 set eco_clock_move_max_um 30.0
 set eco_repair_design 0
+set eco_patch [expr {[info exists ::env(ECO_PATCH)] ? $::env(ECO_PATCH) : ""}]
 if {[file exists flow/$::env(LEVEL)/eco.tcl]} { source flow/$::env(LEVEL)/eco.tcl }
+if {$eco_patch ne ""} { source flow/lib/patch.tcl }
 
 # A route that ends on markers of its own is tried again in a session of
 # its own, on the database that the last session saved (ECO_RESUME 1 and 2,
@@ -479,7 +481,11 @@ if {$plan_out ne ""} {
   exit
 }
 
-# 3. Hold buffers
+# 3. A functional patch: its cells and rewired pins join the changed cells
+# and nets below, and hold is repaired on its paths too
+if {$eco_patch ne "" && !$eco_resume} { patch_apply $eco_patch }
+
+# 4. Hold buffers
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning
 }
@@ -724,5 +730,6 @@ write_spef $build/6_final.spef
 foreach corner {slow typical fast} { read_spef -corner $corner $build/6_final.spef }
 report_stage 6_final
 write_layout_boxes $build/reports/6_final.boxes
+if {$eco_patch ne ""} { patch_check $eco_patch $build/reports/6_patch_check.txt }
 if {$markers} { error "$markers routing violations remain after the ECO" }
 if {[llength $unrouted]} { error "[llength $unrouted] nets have no wire after the ECO" }
