@@ -666,10 +666,9 @@ module fgx_top_tb;
   int          data_samples = 0;
   int          latency_errors = 0;
 
-  // Group start at the lane ports, for the group-start runs. Expected lanes must join with the group's
-  // first read, excluded lanes must never join, and the start must come within 6 cycles of the report
-  // that allows it: the marker of the last waited lane, or the entry at which the earliest valid marker
-  // reaches the depth less 9.
+  // Group start at the lane ports. Expected lanes must join with the group's first read, excluded lanes
+  // must never join, and the start must come within 6 cycles of the report that allows it: the marker of
+  // the last waited lane, or the entry at which the earliest valid marker reaches the depth less 9.
   bit          start_watch = 0;
   logic [7:0]  start_expected = '0;
   logic [7:0]  start_waited = '0;
@@ -792,10 +791,11 @@ module fgx_top_tb;
     repeat (count) @(cycle_done);
   endtask
 
-  // Lane port monitor
+  // Lane port monitor. A start takes every lane, so one late read can fail on all eight at once, and the
+  // print limit leaves room for the sum check that follows it.
   function automatic void latency_error(string reason);
     latency_errors++;
-    if (latency_errors <= 8)
+    if (latency_errors <= 2 * LANES)
       fail(reason);
   endfunction
 
@@ -2478,20 +2478,20 @@ module fgx_top_tb;
     wait_cycles(24);
     check_group_status(8'h00);
 
-    // Beyond the markers' reach: lane 0 leads lane 3 by the depth less 4, and lane 3 is refused at the
-    // boundary after the group start
+    // Beyond the markers' reach: lane 0 leads lane 6 by half the depth and lane 3 by the depth less 4. The
+    // start waits for lanes 3 and 6, which have signal, until lane 0's marker would expire, so lanes 0 and 6
+    // start together. Lane 3 is refused at the next boundary read. Neither the start nor the refusal waits
+    // for an entry, so the run takes no latency from here on.
     set_lane_en(8'h00);
     core_reset_pulse(16);
     skew = '{0, 0, 0, 2 * (depth - 4), 0, 0, depth - 3, 0};
     start_streams(skew, 8'h49);
     wait_cycles(16);
-    set_lane_en(8'h49);
-
-    // Lane 0 starts alone, since the others have not started writing. The next boundary read waits for
-    // lane 3 and comes with its refusal, so the run takes no latency from here on.
-    wait_members(8'h01, 3 * words_per_mf(), "group start with lane 0 alone");
     measure_latency = 0;
-    wait_members(8'h41, 3 * words_per_mf(), "group start without the lane beyond reach");
+    arm_group_start(8'h41, 8'h49, 8'h08);
+    set_lane_en(8'h49);
+    await_group_start(words_per_mf() + 1000);
+    wait_members(8'h41, 600, "group start of lanes 0 and 6 without the lane beyond reach");
     wait_boundary(boundary_count + 1);
     wait_cycles(200);
     if (member[3])
@@ -2867,9 +2867,13 @@ module fgx_top_tb;
     write_reg(addr_lane_event(1), 32'h1);
     expect_reg(addr_lane_event(1), 32'h0, 32'hF, "LANE_EVENT[1] after W1C");
 
+    // Every lane started with the group, so lane 2 is a member. The reads wait for its leave and not for an
+    // entry, so no latency is taken until it is out.
+    measure_latency = 0;
     leave_cause[2] = "los";
     stream[2].on = 0;
     wait_cycles(60);
+    measure_latency = 1;
     expect_reg(addr_lane_status(2), 32'h4, 32'h4, "LANE_STATUS[2] loss of signal");
     stream[2].on = 1;
     wait_cycles(20);
@@ -3094,14 +3098,23 @@ module fgx_top_tb;
     start_watch = 1;
   endtask
 
-  // Waits for the first read, then judges the first blocks at the top's ports: every expected lane
-  // delivers the same multiframe start in the same cycle
+  function automatic bit group_started();
+    if (lane_ports)
+      return first_read_cycle >= 0;
+    for (int i = 0; i < LANES; i++)
+      if (first_block_cycle[i] >= 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Waits for the first read, or without the lane ports for the first block, then judges the first blocks
+  // at the top's ports: every expected lane delivers the same multiframe start in the same cycle
   task automatic await_group_start(input int timeout);
     int start;
     start = core_edges;
-    while (first_read_cycle < 0 && core_edges - start < timeout)
+    while (!group_started() && core_edges - start < timeout)
       @(cycle_done);
-    if (first_read_cycle < 0) begin
+    if (!group_started()) begin
       fail($sformatf("the group did not start within %0d cycles", timeout));
       return;
     end
@@ -3132,11 +3145,11 @@ module fgx_top_tb;
 
   // A run that judged no start or no block fails
   task automatic finish_group_start();
-    if (first_read_cycle < 0)
+    if (!group_started())
       fail("the group never started, so nothing was judged");
     else if (start_blocks == 0)
       fail("no block was delivered after the start, so nothing was judged");
-    if (data_samples == 0)
+    if (lane_ports && data_samples == 0)
       fail("no read reached a lane's data port, so release to data was not measured");
     for (int i = 0; i < LANES; i++) begin
       if (start_expected[i] && !member[i])
@@ -3286,16 +3299,13 @@ module fgx_top_tb;
       default:
         if (test_name.substr(0, 5) == "group_") begin
           run_prefix = {test_name, ": "};
-          if (!lane_ports)
-            fail("the group-start runs judge at the lane ports and need +lane_ports");
-          else
-            case (test_name)
-              "group_restart":     run_group_restart();
-              "group_enable":      run_group_enable();
-              "group_refused":     run_group_refused();
-              "group_no_mf_start": run_group_no_mf_start();
-              default:             fail($sformatf("unknown test %s", test_name));
-            endcase
+          case (test_name)
+            "group_restart":     run_group_restart();
+            "group_enable":      run_group_enable();
+            "group_refused":     run_group_refused();
+            "group_no_mf_start": run_group_no_mf_start();
+            default:             fail($sformatf("unknown test %s", test_name));
+          endcase
           finish_group_start();
         end else
           fail($sformatf("unknown test %s", test_name));
