@@ -3169,16 +3169,20 @@ module fgx_top_tb;
     check_group_events(what);
   endtask
 
-  // Eight lanes in the group, a core reset in mid-traffic that ends about 430 cycles before the first
-  // lane's next multiframe start, so that every lane has frame lock again before the first marker
+  // Eight lanes enabled together from idle, as in group_enable, then a core reset in mid-traffic that ends
+  // about 430 cycles before the first lane's next multiframe start, so that every lane has frame lock again
+  // before the first marker. Both starts are judged, which keeps the sign-off's list within twelve runs.
   task automatic run_group_restart();
     int skew [LANES];
     watchdog_cycles = 16000;
     build_bench(1);
     group_start_skews(skew);
     far.load_calendar(0, 8'hFF, 16'h0A00);
-    bring_up(skew, 8'hFF, 8'hFF);
-    wait_members(8'hFF, 3 * words_per_mf(), "eight lanes before the core reset");
+    start_from_idle(skew, 8'hFF);
+    arm_group_start(8'hFF, 8'hFF, 8'h00);
+    set_lane_en(8'hFF);
+    await_group_start(words_per_mf() + 1000);
+    wait_members(8'hFF, 2 * words_per_mf() + 600, "eight lanes before the core reset");
     wait_cycles(300);
 
     wait_mf_lead(2, 450);
