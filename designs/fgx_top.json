@@ -60,7 +60,10 @@
       "+test=calendar",
       "+test=resets",
       "+test=axi",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=group_restart",
+      "+test=group_refused",
+      "+test=group_no_mf_start"
     ]
   },
   "spec": "doc/spec.rst",

@@ -109,9 +109,9 @@ check-latency-gates: $(GATESIM_CELLS)
 	@test -f build/fgx_top/7_patch.v || { echo "FAIL latency: no build/fgx_top/7_patch.v"; exit 1; }
 	@$(MAKE) --no-print-directory check-latency LATENCY_NETLIST=build/fgx_top/7_patch.v LATENCY_CELLS=$(GATESIM_CELLS)
 
-# Group start: every lane with signal joins with the group's first read. These
-# runs fail on the current aligner, which starts with the first lane alone, so
-# they stay out of ci and signoff until it is corrected.
+# Group start: every lane with signal joins with the group's first read, judged
+# here at the lane ports as well. The sign-off's bench has group_restart, which
+# also starts from an enable, group_refused and group_no_mf_start.
 GROUP_START_RUNS := group_restart group_enable group_refused group_no_mf_start
 
 .PHONY: check-group-start
@@ -123,7 +123,7 @@ check-group-start: $(LATENCY_BENCH)
 	  if ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
 	    echo "FAIL group-start $$run: $$(grep -m1 'BENCH FAIL' $$log || echo "no verdict in $$log")"; status=1; \
 	  else \
-	    echo "PASS group-start $$run: $$(grep -m1 -o 'first read in cycle .*' $$log), $$(grep '$(LATENCY_FIGURES)' $$log | cut -d' ' -f2- | paste -sd' ')"; \
+	    echo "PASS group-start $$run: $$(grep -o 'first read in cycle .*' $$log | paste -sd';' | sed 's/;/; /g'), $$(grep '$(LATENCY_FIGURES)' $$log | cut -d' ' -f2- | paste -sd' ')"; \
 	  fi; \
 	done; \
 	exit $$status
