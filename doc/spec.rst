@@ -231,9 +231,11 @@ lane with loss of signal is not waited for at all, and when one valid marker
 reaches a count of ``DESKEW_DEPTH - 9`` (311) and would expire next, the
 group starts with the lanes that have a valid marker. The others are then
 added like added PHYs. A lane with signal that never reaches a multiframe
-start (one that cannot find frame lock, say) holds every start that long,
-and the earliest lane then starts with about 311 entries in its buffer, as
-after a pause that ends at the limit. Take lane 0 leading lane 3 by 315
+start (one that cannot find frame lock, say) holds every start that long.
+The earliest lane then runs with about 316 entries in its buffer (311 and
+the 5 in the loop), which ``test=skew_limit`` reads as 316, and keeps that
+fill until the next start. The stall margin of *Skew tolerance* is then
+spent, and a member that goes silent overflows that lane. Take lane 0 leading lane 3 by 315
 entries. Lane 0's marker reaches 311 before lane 3's marker arrives, so the
 group starts with lane 0 alone. At the next boundary lane 3 is late, but lane
 0's credits already stand at the limit, so the aligner does not pause and
@@ -1343,6 +1345,19 @@ finish within the 40 s that the sign-off's bench allows.
        multiframe start right after it, the AXI reset alone in mid-traffic,
        both resets together, at the minimum length, and an access in the
        first cycle after each (S6, F6)
+   * - ``test=group_restart``
+     - eight lanes at skews from 0 to 275 entries enabled together from idle,
+       then a core reset under full traffic and a restart: every lane joins
+       with the group's first read, all deliver the same overhead block in
+       the same cycle, and no client block is lost after the start (M9)
+   * - ``test=group_refused``
+     - the same start with one lane 330 entries behind, beyond the
+       tolerance: the others start together at the first marker's expiry and
+       the far lane never joins (M9)
+   * - ``test=group_no_mf_start``
+     - the same start with one lane that has frame lock and no multiframe
+       start: it holds the others no longer than the first marker's expiry
+       (M9)
    * - ``test=axi``
      - every register, W1C, byte strobes, unmapped addresses, AW before W
        and W before AW, held responses, a read and a write of one register
@@ -1383,7 +1398,7 @@ The bench prints four figures, which the specification's limits bound:
 Both latencies are defined at the lane ports (*Itzehoe-FGX interface*,
 Fixed latencies), which lie inside the top. The sign-off's bench may not
 reach inside the design, so in the sign-off's runs the bench sees only the
-top's ports. ``make check-latency`` runs the same nine runs with the lanes'
+top's ports. ``make check-latency`` runs the first nine runs with the lanes'
 ports bound into the bench (``+lane_ports``) and measures each latency where
 it is defined. Every lane stays an instance of ``fgx_lane`` in every
 netlist, so the bound ports are the same on RTL and on gates
@@ -1404,17 +1419,20 @@ first read after a cycle without reads was held by the newest entry it
 reads, and the figure is the number of cycles from that entry's report to
 the read. The group start on the last lane's marker, the end of a pause for
 a late lane and a member out of credit under valid gaps are all measured in
-this way. For example, lane 2 starts the group of ``test=workload`` alone
-with its marker reported in cycle 495 and read in cycle 497, and the first
-``cli_valid`` leaves its port in cycle 502.
+this way. For example, in ``test=group_enable`` the last marker, lane 1's,
+is reported in cycle 3458, all eight lanes join with the read in cycle
+3460, and the first ``cli_valid`` leaves five cycles after that read.
 
 A release that waits for something other than an entry is not free of
 contention, and it is left out. Two such cases are the leave of a member
 whose write side has stopped (any lane that leaves in the cycle of the
 release) and the refusal of a late lane. The runs switch the measurement off
 around the cases they set up for this: the leaves and the refused lane in
-``test=faults``, the silent latest lane and the lane beyond reach in
-``test=skew_limit``, and the expired lane in ``test=protocol``.
+``test=faults``, the silent latest lane and the start at a marker's expiry
+with the lane beyond reach in ``test=skew_limit``, the lane that goes silent
+as a member in ``test=axi``, the expired lane in ``test=protocol``, and the
+starts at a marker's expiry in ``test=group_refused`` and
+``test=group_no_mf_start``.
 
 The bench also measures the sum of the two at the top's ports. It takes the
 interval from the word that completes the latest lane's entry at
@@ -1441,7 +1459,7 @@ so that marker to release is 1 and release to data 6. All nine of the
 sign-off's runs pass on it with figures 2 and 5, and all nine runs of ``make
 check-latency`` fail on release to data of 6 cycles.
 
-At this revision ``make check-latency`` gives on the RTL:
+With the corrected group start, ``make check-latency`` gives on the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1453,8 +1471,8 @@ At this revision ``make check-latency`` gives on the RTL:
      - Release to data
      - Sum at the top's ports
    * - ``test=workload``
-     - 2
-     - 15,736
+     - 1
+     - 13,080
      - 2
      - 5
      - 7
@@ -1465,52 +1483,56 @@ At this revision ``make check-latency`` gives on the RTL:
      - 5
      - 7
    * - ``test=valid_gaps``
-     - 749
-     - 11,064
+     - 211
+     - 8,392
      - 2
      - 5
      - 7
    * - ``test=faults``
-     - 2
-     - 47,782
+     - 1
+     - 45,094
      - 2
      - 5
      - 7
    * - ``test=skew_limit``
-     - 6
-     - 26,845
+     - 4
+     - 18,781
      - 2
      - 5
      - 7
    * - ``test=calendar``
-     - 2
-     - 46,660
+     - 1
+     - 43,972
      - 2
      - 5
      - 7
    * - ``test=resets``
-     - 4
-     - 31,981
+     - 2
+     - 26,605
      - 2
      - 5
      - 7
    * - ``test=axi``
      - 1
-     - 2,012
+     - 14,574
      - 2
      - 5
      - 7
    * - ``test=protocol``
-     - 4
-     - 19,224
+     - 3
+     - 16,536
      - 2
      - 5
      - 7
 
-On the routed top's netlist of the run record release_build, with its lanes
-simulated as their RTL, ``make check-latency`` gives the same figures and
-counts in all nine runs. The sign-off's runs print the same figures from the
-sum (7 in every run), on the RTL and on both netlists.
+``make check-group-start`` runs the four group-start runs (the three of the
+sign-off's list and ``test=group_enable``, the first half of
+``test=group_restart`` alone) with the lanes' ports bound in. There it also
+checks that every lane that must join does so with the group's first read,
+and that the read comes within 6 cycles of the last marker or of the first
+marker's expiry. ``make check-latency-gates`` runs the nine runs on the
+top's final netlist in ``make signoff``, and the sign-off's runs print the
+figures from the sum (7 in every run).
 
 Sign-off and our own scripts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
