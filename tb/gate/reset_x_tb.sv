@@ -74,11 +74,22 @@ module reset_x_tb;
   // traffic must fail
   bit no_traffic = $test$plusargs("no_traffic");
 
-  // Skews of one block put the multiframe start in block 1 of the same
-  // word, so that every lane joins at the group start. A lane a word later
-  // would not hold the start and would join a multiframe later.
+  // Skews in blocks spread over the tolerance of 275 entries, with lane 2
+  // first and lane 1 at the edge, as in the top bench's group-start runs.
+  // The group waits for every lane with signal, so all join at its start.
   function automatic int lane_skew(int lane);
-    return (LANES == 1) ? 1 : lane % 2;
+    if (LANES == 1)
+      return 1;
+    case (lane)
+      0: return 235;
+      1: return 550;
+      2: return 0;
+      3: return 392;
+      4: return 79;
+      5: return 471;
+      6: return 315;
+      default: return 156;
+    endcase
   endfunction
 
   function automatic logic [15:0] overhead_crc(logic [175:0] message);
