@@ -17,8 +17,8 @@ gds = "build/fgx_top/7_patch.gds"
 [frozen]
 start = "build/fgx_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
-reason = "cells of the old group-start wait term, which nothing reads once the patch has replaced it"
+except = ["_09594_", "_09595_", "_09596_", "_09597_", "_09598_", "_09599_", "_09600_", "_09601_"]
+reason = "the eight cells of the old group-start wait term, which nothing reads once the patch has replaced it (flow/fgx_top/patch.tcl removes them)"
 
 # Modes
 [[mode]]

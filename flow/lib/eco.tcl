@@ -143,6 +143,10 @@ proc nets_near {insts reach_um} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      # A patch keeps the tree's wires: on the release run's top, a leaf
+      # routed again beside the patch's cells came out 15 ps later at the
+      # client-stage registers, and 16 of them missed hold by up to 5 ps
+      if {$::eco_patch ne "" && [$net getSigType] eq "CLOCK"} continue
       dict set nets [$net getName] $net
     }
   }
