@@ -322,3 +322,13 @@ diagnosis and what followed.
      -
      -
      -
+   * - patch_trial_1_1
+     - ``fgx_top``
+     - 88de597 and b70aefb, on a copy of release_1_0_1's build
+     - the group-start patch (18 cells added, 8 removed) on release 1.0.1's routed top; the first trial rerouted a clock leaf and missed hold by 5.2 ps, the second held the tree's nets and passes frozen, equiv and slack, but sign-off's IR check reads 2.60% on VSS (limit 2.0%) with every lane running in the workload
+     - +18.9 (sign-off)
+     - 0
+     - +2.8 at SS, +5.7 at FF (sign-off)
+     - 0
+     - 0 after the patch's route
+     - 2,931 cells, 69,584 lanes

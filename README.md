@@ -36,6 +36,34 @@ exactly, but for the top's power (289.53 mW against 289.48 mW).
 signoff/pending is empty. The commits after 4c227eb add the run records
 and this README, and carry release 1.1's work, which is not released.
 
+**Release 1.1 is in progress and not signed off.** It corrects the group
+start (design review row M9): the aligner waited only for lanes whose write
+side was on, so a group that came up at its skews started with its first
+lane alone, and the other lanes joined a multiframe later. The start now
+waits for every enabled lane that is not refused and has no loss of
+signal, still bounded by the expiry of the earliest valid marker. After
+the release 1.0.1 record, the commits carry, in this order, the four
+group-start runs that fail on release 1.0.1's RTL (run record
+group_start_rtl_1_0_1), the protocol model's check of the same case, the
+RTL correction, the documents, the patch stage, the bench's expectations
+under the new rule, the four-state reset bench at the group-start runs'
+skews, and the patch itself.
+
+Release 1.1 changes the top by a functional patch on release 1.0.1's
+routed top, not by a new place and route. `make` builds release 1.0.1's
+top from its own RTL, which it reads from the repository's history at
+4c227eb (a clone with its history is needed), and the stage `7_patch`
+adds 18 cells, moves the four inputs of the two cells that formed the old
+wait term and removes the 8 cells that then drive nothing
+(`flow/fgx_top/patch.tcl`, written by `scripts/start_patch.py`). On a copy
+of the release 1.0.1 build (run record patch_trial_1_1) the patched top
+passes sign-off's frozen, equivalence and timing checks (setup +18.9 ps,
+hold +2.8 ps at SS) and our patch, reset and latency checks, but its
+sign-off fails on IR drop: 2.60% on VSS at the north-east corner against
+2.0%, because the client stage now runs with every lane in sign-off's
+workload (see the open items). No clean `make signoff` of release 1.1 has
+run; the figures below are release 1.0.1's.
+
 Release 1.0.1 corrects the hand-off views, their checks and the notes, and
 changes no RTL, floorplan or route. From release 1.0 (commit f5b1c8c):
 
@@ -215,16 +243,27 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   three scripts (`flow/lib/top_abstract.tcl`,
   `scripts/check_top_abstract.tcl`, `scripts/neighbour_bus.tcl`), which the
   `duplicates` tool lists; they were left as they ran in the release.
-- The group starts with the first lane alone after a core reset, or when
-  lanes are enabled together, since the aligner waits only for lanes whose
-  write side is on, and a write side starts at the lane's own multiframe
-  start. Every later lane joins a group multiframe later, and the
-  specification's group-start case holds only for skews under one word.
-  `make check-group-start` (four runs of the top's bench, outside CI and
-  sign-off) fails all four on this RTL (run record group_start_rtl_1_0_1),
-  and the alignment-loop model's check of that case fails under the same
-  rule (`make model-findings`, `FIX_START_LOCKED`). The four-state reset
-  bench keeps its skews at 0 and 1 block because of it.
+- Release 1.1's group-start correction is committed with its patch stage
+  but not released: its sign-off on the trial build fails on IR drop (next
+  item), and no clean rebuild of it has run. Release 1.0.1, the signed-off
+  release, still starts the group with its first lane alone;
+  `make check-group-start` passes on the RTL of this commit and failed on
+  release 1.0.1's (run record group_start_rtl_1_0_1).
+- A start that waits for a lane with signal that never reaches a
+  multiframe start, or one beyond the tolerance, ends at the earliest
+  marker's expiry, and that lane then runs about 316 entries deep until the
+  next start (`test=skew_limit` reads 316 of 320). The stall margin is then
+  spent, and a member that goes silent overflows it (Itzehoe-FGX
+  specification, Group start).
+- The top's static IR figures come from sign-off's power workload, the
+  bench's `test=workload`, in which the group starts with one lane and the
+  other lanes' clients stay idle for a multiframe (the group-start fault
+  above). On release 1.1's patched top, whose group starts with every lane,
+  the same sign-off reads 2.60% on VSS at the die's north-east corner
+  (18.2 mV, against the limit of 2.0%), where the client stage's clock gates
+  and output buffers then draw about twice the power (run record
+  patch_trial_1_1). Release 1.0.1 was not run under such a workload; its
+  drop under full traffic on every lane is expected to be about the same.
 - The flow gives `scan_en`, `test_mode` and the reset pins two cycles at the
   top in the flow's SDC only. The sign-off modes hold them by case analysis,
   and the scan shift bench asserts that they change only in 10 ns shift
@@ -266,8 +305,10 @@ Other targets: `make lane-place`, `make top-place`,
 check-scan-shift`, `make check-reset-x`, `make gatesim-cases`, `make
 check-latency`, `make check-latency-gates`, `make check-top-final`, `make
 check-top-clock`, `make check-top-views`, `make check-top-abstract`, `make
-check-neighbour-bus`, `make check-lane`, and `make check-group-start`, whose
-four runs fail on this RTL (see the open items).
+check-neighbour-bus`, `make check-lane`, `make check-group-start`, `make top-patch` and `make
+check-patch`. `make` reads release 1.0.1's top RTL from the repository's
+history (`git archive 4c227eb`), so it needs a clone that holds that
+commit; CI does not.
 Set `THREADS` to pin the tool thread count (default 8). The top's stages
 read the routed lane's hand-off views and wait for them; `LANE_VIEWS=views_early`
 runs them on the placed lane's early views instead (`make lane-views-early`).
