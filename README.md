@@ -41,13 +41,13 @@ start (design review row M9): the aligner waited only for lanes whose write
 side was on, so a group that came up at its skews started with its first
 lane alone, and the other lanes joined a multiframe later. The start now
 waits for every enabled lane that is not refused and has no loss of
-signal, still bounded by the expiry of the earliest valid marker. After
-the release 1.0.1 record, the commits carry, in this order, the four
-group-start runs that fail on release 1.0.1's RTL (run record
-group_start_rtl_1_0_1), the protocol model's check of the same case, the
-RTL correction, the documents, the patch stage, the bench's expectations
-under the new rule, the four-state reset bench at the group-start runs'
-skews, and the patch itself.
+signal, still bounded by the expiry of the earliest valid marker. The
+commits after 4c227eb carry, in this order, the four group-start runs that
+fail on release 1.0.1's RTL (run record group_start_rtl_1_0_1), the
+protocol model's check of the same case, the release 1.0.1 record, the RTL
+correction, the documents, the patch stage, the bench's expectations under
+the new rule, the four-state reset bench at the group-start runs' skews,
+and the patch itself.
 
 Release 1.1 changes the top by a functional patch on release 1.0.1's
 routed top, not by a new place and route. `make` builds release 1.0.1's
@@ -249,14 +249,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   release, still starts the group with its first lane alone;
   `make check-group-start` passes on the RTL of this commit and failed on
   release 1.0.1's (run record group_start_rtl_1_0_1).
-- A start that waits for a lane with signal that never reaches a
-  multiframe start, or one beyond the tolerance, ends at the earliest
-  marker's expiry, and that lane then runs about 316 entries deep until the
-  next start (`test=skew_limit` reads 316 of 320). The stall margin is then
-  spent, and a member that goes silent overflows it (Itzehoe-FGX
-  specification, Group start).
 - The top's static IR figures come from sign-off's power workload, the
-  bench's `test=workload`, in which the group starts with one lane and the
+  bench's `test=workload`, in which release 1.0.1's group starts with one lane and the
   other lanes' clients stay idle for a multiframe (the group-start fault
   above). On release 1.1's patched top, whose group starts with every lane,
   the same sign-off reads 2.60% on VSS at the die's north-east corner
@@ -264,6 +258,17 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   and output buffers then draw about twice the power (run record
   patch_trial_1_1). Release 1.0.1 was not run under such a workload; its
   drop under full traffic on every lane is expected to be about the same.
+- A start that waits for a lane with signal that never reaches a
+  multiframe start, or one beyond the tolerance, ends at the earliest
+  marker's expiry, and that lane then runs about 316 entries deep until the
+  next start (`test=skew_limit` reads 316 of 320). The stall margin is then
+  spent, and a member that goes silent overflows it (Itzehoe-FGX
+  specification, Group start).
+- `scripts/start_patch.py` finds the nets of the old wait term by
+  simulation on random register values, and `make check-patch` compares the
+  patched netlist with the new RTL's the same way; only sign-off's
+  equivalence check proves the patch. The group-start runs of the top's
+  bench repeat some lines of each other, which the `duplicates` tool lists.
 - The flow gives `scan_en`, `test_mode` and the reset pins two cycles at the
   top in the flow's SDC only. The sign-off modes hold them by case analysis,
   and the scan shift bench asserts that they change only in 10 ns shift
