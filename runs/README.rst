@@ -330,5 +330,5 @@ diagnosis and what followed.
      - 0
      - +2.8 at SS, +5.7 at FF (sign-off)
      - 0
-     - 0 after the patch's route
+     - 0 after the patch's route; DRC clean
      - 2,931 cells, 69,584 lanes

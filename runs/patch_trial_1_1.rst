@@ -81,15 +81,24 @@ pass near the patch's cells. The patch's own path, ``members[2]`` to
 
 The full sign-off of the second trial's top (``signoff run
 signoff/fgx_top.toml -j 4``, the locked limits beside the checkout, after
-``make handoff`` with the same ``-o`` options) reads PASS in every check that had ended when this record was written,
-frozen, equiv, slack, rtl, structure, crossings, lvs, gatesim, bench,
-coverage and mutants among them, and fails one::
+``make handoff`` with the same ``-o`` options) passes 28 checks, frozen,
+equiv, slack, rtl, structure, crossings, drc, lvs, gatesim, bench, coverage
+and mutants among them, and fails three::
 
    FAIL  ir           1 of 2 items passed, 811 s
          fail drop/VSS: 2.602 % (at most 2), 18.2 mV at hold14568 (365.283, 238.14)
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail fgx_lane: build/signoff/fgx_lane/report.json says PASS, but changed since: rtl/fgx_top.v, rtl/fgx_group_aligner.v, rtl/fgx_core_status.v
+   FAIL  record       19 of 20 items passed, 0 s
+         fail bench_cycles: 2409, recorded as 5093 (within 102)
+   figures: ... synth_cells=8907 cell_area_um2=2715.2 wire_length_um=3.9403e+05 power_mw=291.05 period_ns=0.909 setup_slack_ns=0.018906 hold_slack_ns=0.002837
+   SIGNOFF FAIL fgx_top (not signed off): 28 passed; failed: ir, levels, record; not applicable: antenna, rebuilt, faults
 
-The DRC check, the last of the run, had not ended when this record was
-written, so the trial gives no verdict on it.
+The levels failure is the trial's own: the lane's sign-off report was
+copied from the release run, whose checkout held release 1.0.1's top RTL.
+The record failure is the bench's: its cycle count changes with the
+group-start runs, and release 1.1 must record its figures anew
+(``signoff/signoff.csv``).
 
 Release 1.0.1's sign-off read 1.33% on VSS and 1.02% on VDD; the trial
 reads 2.60% and 1.02%. The grid's special wires are the same shapes in both

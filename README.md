@@ -57,11 +57,14 @@ adds 18 cells, moves the four inputs of the two cells that formed the old
 wait term and removes the 8 cells that then drive nothing
 (`flow/fgx_top/patch.tcl`, written by `scripts/start_patch.py`). On a copy
 of the release 1.0.1 build (run record patch_trial_1_1) the patched top
-passes sign-off's frozen, equivalence and timing checks (setup +18.9 ps,
-hold +2.8 ps at SS) and our patch, reset and latency checks, but its
-sign-off fails on IR drop: 2.60% on VSS at the north-east corner against
-2.0%, because the client stage now runs with every lane in sign-off's
-workload (see the open items). No clean `make signoff` of release 1.1 has
+passes 28 of sign-off's checks, frozen, equivalence, DRC, LVS and timing
+among them (setup +18.9 ps, hold +2.8 ps at SS), and our patch, reset and
+latency checks, but its sign-off fails on IR drop: 2.60% on VSS at the
+north-east corner against 2.0%, because the client stage now runs with
+every lane in sign-off's workload (see the open items). Its other two
+failures, the lane's report and the recorded bench cycles, come from the
+trial's copied lane report and from figures that release 1.1 must record
+anew. No clean `make signoff` of release 1.1 has
 run; the figures below are release 1.0.1's.
 
 Release 1.0.1 corrects the hand-off views, their checks and the notes, and
