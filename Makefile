@@ -61,7 +61,7 @@ handoff: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(MODE_SDC_FILES) build/fgx_lane/6
 
 # Every level rebuilt to GDS, the sign-off command at each, then the
 # project's own checks. Every step runs; any failure fails the target.
-OWN_CHECKS := check-lane check-patch check-top-final check-top-clock check-top-views check-top-abstract check-neighbour-bus \
+OWN_CHECKS := check-lane check-patch check-rail-feed check-top-final check-top-clock check-top-views check-top-abstract check-neighbour-bus \
   check-flat check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-latency-gates \
   check-power-sources
 

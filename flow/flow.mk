@@ -25,6 +25,7 @@ RTL_FILES_fgx_lane = $(patsubst %,$(RTL_DIR)/%.v,$(LANE_MODULES))
 RTL_PARAMS_fgx_lane =
 
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_PYTHON := openroad -no_init -no_splash -python -exit
 YOSYS := yosys -q
 
 .PHONY: FORCE

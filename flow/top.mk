@@ -213,6 +213,9 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	$(foreach round,$(wordlist 2,$(TOP_ECO_ROUNDS),1 2 3 4 5 6 7 8 9),$(call top_eco_round,$(round)))
 
 # The patch of release 1.1 on release 1.0.1's routed top (flow/fgx_top/patch.tcl),
+# after the rail feeds (flow/lib/rail_feed.py): via stacks and jumpers from
+# the grid to the north band's lowest VSS rail, metal only and clear of
+# every routed wire, so that the patch's route goes round them.
 # as one more ECO session: its cells go to free sites next to the pins that
 # they join, every other cell keeps its size and place, and only the nets
 # that it touches and their neighbours are routed again. The database of
@@ -222,7 +225,7 @@ TOP_FINAL := $(TOP_BUILD)/7_patch
 
 $(TOP_BUILD)/7_patch.stamp: FORCE $(TOP_BUILD)/6_final.odb
 	$(call stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_PATCH) scripts/start_patch.py flow/lib/patch.tcl flow/lib/eco.tcl \
-	  flow/lib/eco_sessions.sh flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB))
+	  flow/lib/rail_feed.py flow/lib/eco_sessions.sh flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB))
 
 $(TOP_FINAL).odb: $(TOP_BUILD)/7_patch.stamp
 	@echo "patch of fgx_top ($(TOP_PATCH))"
@@ -231,7 +234,10 @@ $(TOP_FINAL).odb: $(TOP_BUILD)/7_patch.stamp
 	  echo "$(TOP_PATCH) is not what scripts/start_patch.py writes for this build's 6_final.v"; exit 1; }
 	@rm -rf $(TOP_BUILD)/patch && mkdir -p $(TOP_BUILD)/patch/reports $(TOP_BUILD)/patch/logs
 	@cp $(TOP_BUILD)/macros.tcl $(TOP_BUILD)/patch/
-	@cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/patch/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/patch/6_1_fill.spef
+	@$(OPENROAD_PYTHON) flow/lib/rail_feed.py -- add $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/patch/6_1_fill.odb $(TOP_BUILD)/reports/7_rail_feed.txt \
+	  > $(TOP_BUILD)/logs/7_rail_feed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_rail_feed.log; exit 1; }
+	@tail -n 1 $(TOP_BUILD)/reports/7_rail_feed.txt
+	@cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/patch/6_1_fill.spef
 	@/usr/bin/time -f "7_patch: %e s" -o $(TOP_BUILD)/reports/7_patch.time \
 	  env $(TOP_ENV) BUILD_DIR=$(TOP_BUILD)/patch ECO_ROUND=patch ECO_PATCH=$(TOP_PATCH) flow/lib/eco_sessions.sh $(OPENROAD) \
 	  > $(TOP_BUILD)/logs/7_patch.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_patch.log; exit 1; }
@@ -263,6 +269,25 @@ check-patch: $(TOP_RTL_BUILD)/1_synth.v
 	  grep -E '^(PASS|FAIL) patch_function:' $(TOP_BUILD)/reports/patch_function.txt || { echo "FAIL patch_function: no verdict"; status=1; }; \
 	  $(call CHECK_PATCH,$(TOP_FINAL).odb,$(TOP_PATCH),$(TOP_BUILD)/reports/patch_check.txt) > $(TOP_BUILD)/reports/patch_check.log 2>&1 || status=1; \
 	  tail -n 1 $(TOP_BUILD)/reports/patch_check.txt; exit $$status
+
+# The rail feeds read back from the final top: each shape that the feed
+# report lists is its net's and clear of every other net's shapes. The same
+# report fails on the start database, which has no feed, and a report with
+# a VSS shape over a VDD strap and an unparsed line fails.
+RAIL_FEED_CHECK = $(OPENROAD_PYTHON) flow/lib/rail_feed.py -- check $(1) $(2) $(3)
+
+.PHONY: check-rail-feed
+check-rail-feed:
+	@test -f $(TOP_FINAL).odb || { echo "FAIL rail_feed: no $(TOP_FINAL).odb"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/cases
+	@! $(call RAIL_FEED_CHECK,$(TOP_BUILD)/6_final.odb,$(TOP_BUILD)/reports/7_rail_feed.txt,$(TOP_BUILD)/cases/rail_feed_unfed.txt) > $(TOP_BUILD)/cases/rail_feed_unfed.log 2>&1
+	@grep -q '^FAIL VSS .* is not a shape of VSS in the database' $(TOP_BUILD)/cases/rail_feed_unfed.txt
+	@! $(call RAIL_FEED_CHECK,$(TOP_FINAL).odb,tests/cases/rail_feed_bad.txt,$(TOP_BUILD)/cases/rail_feed_bad.txt) > $(TOP_BUILD)/cases/rail_feed_bad.log 2>&1
+	@grep -q '^FAIL VSS M5 .* is within .* um of VDD' $(TOP_BUILD)/cases/rail_feed_bad.txt
+	@grep -q '^FAIL unparsed line' $(TOP_BUILD)/cases/rail_feed_bad.txt
+	@echo "rail feed cases: the start database and the bad report fail"
+	@$(call RAIL_FEED_CHECK,$(TOP_FINAL).odb,$(TOP_BUILD)/reports/7_rail_feed.txt,$(TOP_BUILD)/reports/rail_feed_check.txt) > $(TOP_BUILD)/reports/rail_feed_check.log 2>&1; status=$$?; \
+	  tail -n 1 $(TOP_BUILD)/reports/rail_feed_check.txt; exit $$status
 
 # Stream with the lane's own layout as its cell. The kit's register file
 # has no layout, so its cell is allowed to stay empty. The lane's files are
