@@ -65,12 +65,20 @@ OWN_CHECKS := check-lane check-patch check-rail-feed check-top-final check-top-c
   check-flat check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-latency-gates \
   check-power-sources
 
+# The own checks read only the build and hand-off folders, so they run
+# beside the two sign-off runs, into a log that is printed when both end.
+# The sign-off runs take SIGNOFF_JOBS cores, so that with the checks' own
+# THREADS the machine's cores are not oversubscribed.
+SIGNOFF_JOBS ?= 6
+
 signoff: handoff $(TOP_RTL_BUILD)/1_synth.v
-	@status=0; \
-	signoff run signoff/fgx_lane.toml -j $(THREADS) --out build/signoff/fgx_lane || status=1; \
-	signoff run signoff/fgx_top.toml -j $(THREADS) --out build/signoff/fgx_top || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
-	done; \
+	@mkdir -p build/signoff; status=0; \
+	( own=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; own=1; }; \
+	done; exit $$own ) > build/signoff/own_checks.log 2>&1 & own_checks=$$!; \
+	signoff run signoff/fgx_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/fgx_lane || status=1; \
+	signoff run signoff/fgx_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fgx_top || status=1; \
+	wait $$own_checks || status=1; \
+	echo "== own checks (build/signoff/own_checks.log)"; cat build/signoff/own_checks.log; \
 	python3 scripts/find_withdrawn.py build/fgx_lane build/fgx_top $(HANDOFF) || status=1; \
 	exit $$status

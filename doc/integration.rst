@@ -561,6 +561,14 @@ straps.
 The vias from M6 to M7 and from M8 to M9 use a widened cut pitch, which the
 kit's via spacing rules need.
 
+From release 1.1 the top also has rail feeds on the north band's lowest VSS
+rail, which the grid generator left without a strap where the band meets
+the lanes' halo: repeated M5 via stacks, and M3 jumpers with a VIA23 at each
+end to the next VSS rail (``flow/lib/rail_feed.py``, report
+``build/fgx_top/reports/7_rail_feed.txt``). They are supply shapes inside
+the die, on M2 to M5, and change no pin, obstruction or strap of the top's
+views.
+
 The block is fed from bumps at a 40 um pitch in a checkerboard of VDD and
 VSS centred on the die, 54 bumps with 16 um pads. Sign-off feeds the grid
 at points every 2 um along each M9 strap of the bump's net whose whole

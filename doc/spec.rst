@@ -1057,6 +1057,25 @@ across each bump's footprint, which lowers the drop further. All of these
 figures rest on the typical-only macro view and on an activity estimate, and
 they are measured by signoff at the first layout of each level.
 
+The grid generator cuts the top's M5 straps at the lanes' 1 um halo and ends
+each at the first rail that it crosses. The north band's first row starts
+1.06 um above the lanes, so its lowest rail, a VSS rail at y = 238.14 um, is
+crossed by no VSS strap: it is fed only along its own M1 and M2 from the
+channels and the west band, and east of the last channel that is 80 um,
+since the east column's lanes reach the die's edge. In release 1.1, whose
+group starts with every lane, the client stage above the lanes draws about
+twice the power in the sign-off workload, and that rail's east end read the
+die's worst drop, 2.60% on VSS against 2.0% (run record patch_trial_1_1).
+Release 1.1 therefore adds rail feeds to the routed top ahead of its patch
+(``flow/lib/rail_feed.py``). Where an M5 strap stops one rail short of a
+rail of its net, the strap's own via stack is repeated on that rail; where
+the stack has no room, since the lanes' pin wires run north through the
+halo, M3 jumpers with one VIA23 cut at each end tie the rail to the fed
+rail of its net 0.54 um above, at least 0.54 um apart. A feed is added only
+where each of its shapes keeps one routing pitch from every shape of
+another net, so no signal wire moves; the patch's route then goes round
+them.
+
 Vt mix
 ~~~~~~
 

@@ -317,13 +317,18 @@ $(TOP_FINAL).gds: $(TOP_BUILD)/6_gds.stamp
 $(TOP_BUILD)/reports/7_patch.png: $(TOP_FINAL).odb flow/lib/layout_image.py
 	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/7_patch.boxes -rd png=$@
 
+# Picture of the rail feeds at the north band's east end, over the cells
+$(TOP_BUILD)/reports/7_rail_feed.png: $(TOP_FINAL).odb flow/lib/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/7_patch.boxes \
+	  -rd report=$(TOP_BUILD)/reports/7_rail_feed.txt -rd window="290 235.5 371 241.5" -rd png=$@
+
 .PHONY: top-cts top-global-route top-route top-patch top-gds top-final-image
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/6_final.odb
 top-patch: $(TOP_FINAL).odb
 top-gds: $(TOP_FINAL).gds
-top-final-image: $(TOP_BUILD)/reports/7_patch.png
+top-final-image: $(TOP_BUILD)/reports/7_patch.png $(TOP_BUILD)/reports/7_rail_feed.png
 
 # Own clock check: insertion and skew at the top's registers, its port
 # registers and the lanes' clock pins, at every corner in both modes. It

@@ -1,6 +1,12 @@
 # Placement picture from the boxes that the flow writes (write_layout_boxes):
 # klayout -z -r flow/lib/layout_image.py -rd boxes=X.boxes -rd png=X.png
+# With -rd report=R.txt (flow/lib/rail_feed.py's report) it draws the rail
+# feeds' shapes too, one colour a layer, and with -rd window="x0 y0 x1 y1"
+# (um) it shows that window, 1,000 pixels wide, instead of the die.
 import pya
+
+report = globals().get("report")
+window = globals().get("window")
 
 # kind: colour, fill pattern
 STYLES = {
@@ -14,6 +20,18 @@ STYLES = {
     "pin": (0xc00000, 0),
     "supply": (0xf0c080, 1),
 }
+FEED_STYLES = {
+    "M2": (0x8000ff, 0),
+    "M3": (0xe000e0, 0),
+    "M4": (0x8000ff, 0),
+    "M5": (0x000000, 0),
+    "V2": (0x000000, 0),
+    "V3": (0x000000, 0),
+    "V4": (0x000000, 0),
+}
+if report:
+    # First in the list, so drawn over the cells
+    STYLES = {**{"feed " + layer: style for layer, style in FEED_STYLES.items()}, **STYLES}
 
 layout = pya.Layout()
 layout.dbu = 0.001
@@ -33,6 +51,17 @@ with open(boxes) as file:
             top.shapes(layers[kind]).insert(pya.Path(corners, 200))
         else:
             top.shapes(layers[kind]).insert(pya.Box(x0, y0, x1, y1))
+
+if report:
+    shapes = 0
+    with open(report) as file:
+        for line in file:
+            words = line.split()
+            if words and words[0] == "shape" and "feed " + words[2] in layers:
+                top.shapes(layers["feed " + words[2]]).insert(pya.Box(*[int(word) for word in words[3:7]]))
+                shapes += 1
+    if shapes == 0:
+        raise SystemExit(f"{report}: no feed shape")
 
 drawing = png.rsplit(".", 1)[0] + ".oas"
 layout.write(drawing)
@@ -56,7 +85,10 @@ for number, (kind, (color, pattern)) in reversed(list(enumerate(STYLES.items()))
 if die is None:
     raise SystemExit(f"{boxes}: no die box")
 longest = 800
-if die.width() >= die.height():
+if window:
+    die = pya.DBox(*[float(word) for word in window.split()])
+    width, height = 1000, max(1, round(1000 * die.height() / die.width()))
+elif die.width() >= die.height():
     width, height = longest, round(longest * die.height() / die.width())
 else:
     width, height = round(longest * die.width() / die.height()), longest
