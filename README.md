@@ -53,19 +53,24 @@ Release 1.1 changes the top by a functional patch on release 1.0.1's
 routed top, not by a new place and route. `make` builds release 1.0.1's
 top from its own RTL, which it reads from the repository's history at
 4c227eb (a clone with its history is needed), and the stage `7_patch`
-adds 18 cells, moves the four inputs of the two cells that formed the old
-wait term and removes the 8 cells that then drive nothing
-(`flow/fgx_top/patch.tcl`, written by `scripts/start_patch.py`). On a copy
-of the release 1.0.1 build (run record patch_trial_1_1) the patched top
-passes 28 of sign-off's checks, frozen, equivalence, DRC, LVS and timing
-among them (setup +18.9 ps, hold +2.8 ps at SS), and our patch, reset and
-latency checks, but its sign-off fails on IR drop: 2.60% on VSS at the
-north-east corner against 2.0%, because the client stage now runs with
-every lane in sign-off's workload (see the open items). Its other two
-failures, the lane's report and the recorded bench cycles, come from the
-trial's copied lane report and from figures that release 1.1 must record
-anew. No clean `make signoff` of release 1.1 has
-run; the figures below are release 1.0.1's.
+first adds rail feeds to that routed top and then adds 18 cells, moves the
+four inputs of the two cells that formed the old wait term and removes the
+8 cells that then drive nothing (`flow/fgx_top/patch.tcl`, written by
+`scripts/start_patch.py`). The rail feeds (`flow/lib/rail_feed.py`) are
+via stacks and M3 jumpers, metal only and clear of every routed wire, on
+the north band's lowest VSS rail, which the grid generator left without a
+strap at the lanes' halo: on the first trial (run record patch_trial_1_1)
+that rail's east end read 2.60% on VSS against 2.0%, once every lane's
+client stage ran in sign-off's workload. On a copy of the release 1.0.1
+build at `THREADS=8` (run record rail_feed_trial_1_1) the patched top with
+its feeds reads SIGNOFF PASS (frozen, equivalence, DRC, LVS, IR at 1.07%
+VDD and 1.06% VSS, setup +18.9 ps and hold +2.8 ps at SS among its checks)
+and the lane SIGNOFF PASS. Their figures are recorded in
+`runs/signoff.csv`, and a second pair of runs on the same build with those
+figures committed read SIGNOFF PASS with the record check compared (lane
+29 checks, top 31). No clean `make signoff` of release 1.1
+has run, so release 1.1 is not signed off; the figures below are release
+1.0.1's.
 
 Release 1.0.1 corrects the hand-off views, their checks and the notes, and
 changes no RTL, floorplan or route. From release 1.0 (commit f5b1c8c):
@@ -247,20 +252,22 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   `scripts/check_top_abstract.tcl`, `scripts/neighbour_bus.tcl`), which the
   `duplicates` tool lists; they were left as they ran in the release.
 - Release 1.1's group-start correction is committed with its patch stage
-  but not released: its sign-off on the trial build fails on IR drop (next
-  item), and no clean rebuild of it has run. Release 1.0.1, the signed-off
-  release, still starts the group with its first lane alone;
-  `make check-group-start` passes on the RTL of this commit and failed on
-  release 1.0.1's (run record group_start_rtl_1_0_1).
+  and rail feeds but not released: no clean rebuild of it has run, and its
+  sign-off passes only on the trial build (run record
+  rail_feed_trial_1_1). Release 1.0.1, the signed-off release, still starts
+  the group with its first lane alone; `make check-group-start` passes on
+  the RTL of this commit and failed on release 1.0.1's (run record
+  group_start_rtl_1_0_1).
 - The top's static IR figures come from sign-off's power workload, the
-  bench's `test=workload`, in which release 1.0.1's group starts with one lane and the
-  other lanes' clients stay idle for a multiframe (the group-start fault
-  above). On release 1.1's patched top, whose group starts with every lane,
-  the same sign-off reads 2.60% on VSS at the die's north-east corner
-  (18.2 mV, against the limit of 2.0%), where the client stage's clock gates
-  and output buffers then draw about twice the power (run record
-  patch_trial_1_1). Release 1.0.1 was not run under such a workload; its
-  drop under full traffic on every lane is expected to be about the same.
+  bench's `test=workload`. In release 1.0.1 its group starts with one lane
+  and the other lanes' clients stay idle for a multiframe (the group-start
+  fault above), so release 1.0.1's 1.33% on VSS rests on idle clients. Its
+  north band's lowest VSS rail is fed only from the channels; under
+  release 1.1's workload that rail's east end read 2.60% before the rail
+  feeds (run record patch_trial_1_1), and release 1.0.1's own drop under
+  full traffic on every lane is expected to be about the same. Release
+  1.1's feeds keep one routing pitch from every other net, wider than the
+  kit's spacing; no tighter placement was tried.
 - A start that waits for a lane with signal that never reaches a
   multiframe start, or one beyond the tolerance, ends at the earliest
   marker's expiry, and that lane then runs about 316 entries deep until the
