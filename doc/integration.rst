@@ -113,6 +113,36 @@ release_1_0_1):
    * - ``fgx_lane.lef``, both netlists, every SDC, both pin orders
      - none (the same files)
 
+Release 1.1 patches the top's logic and adds rail feeds to its grid, and
+leaves the lane as it was. Compared file by file with release 1.0.1's
+hand-off folder, on the trial build of run record rail_feed_trial_1_1 (no
+clean rebuild of release 1.1 has run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change from release 1.0.1
+   * - ``fgx_top.v``
+     - the group-start patch: 18 cells added, 8 removed, four input pins
+       moved (``flow/fgx_top/patch.tcl``); every other cell keeps its name,
+       size and place
+   * - ``fgx_top.gds``
+     - the patch's cells and the 694 nets that its session routed again,
+       and the rail feeds (7 via stacks and 151 M3 jumpers on VSS, M2 to
+       M5, inside the die)
+   * - ``fgx_top.spef``
+     - the nets routed again
+   * - ``fgx_top_slow.lib``, ``fgx_top_typical.lib``, ``fgx_top_fast.lib``
+     - the same 3,786 arcs with the same pins (``scripts/compare_lib_arcs.py``);
+       values change where the patch's session routed a net again, by
+       up to 32 ps (``client_id[133]``'s clock to output, 31.8 ps faster
+       at SS) and 19 ps (``scan_in[6]``'s setup), and the clock's insertion
+       by 0.3 ps at most
+   * - ``fgx_top.lef``, every SDC, both pin orders, and every lane view
+     - none (the same files): pins, pin order, outline and abstract are
+       unchanged
+
 The committed SDC files source the sign-off tool's own procedures
 (``/opt/signoff/sdc.tcl``), which turn each port budget into an input or
 output delay from the mean clock arrival at the registers. The hand-off

@@ -156,7 +156,6 @@ def obstacles(block):
                     grid.add(box.getTechLayer().getName(), box_rect(box), bterm.getNet().getName() if bterm.getNet() else "port " + bterm.getName())
     for inst in block.getInsts():
         master = inst.getMaster()
-        transform = inst.getTransform()
         if master.isBlock():
             # A hardened block counts as filled on every layer up to its edge
             for layer in LAYERS:
@@ -190,8 +189,10 @@ def supply_nets(block):
 
 
 def candidates(block, net):
-    """Feeds that a net's grid lacks: (strap, template rail y, new rail y,
-    template via boxes, M5 rectangle)."""
+    """Stack feeds that a net's grid lacks, one for each strap end that stops
+    one rail short: the rail it crosses ('from') and the one it misses
+    ('to'), the stack's via boxes and metal patches on the crossed rail
+    (the template), and the M5 that joins the strap to the moved stack."""
     rails, straps, vias, fills = [], [], [], []
     for swire in net.getSWires():
         for box in swire.getWires():

@@ -310,7 +310,11 @@ global placement with the floorplan, scan and withdrawn-shape checks, and
 `make` rebuilds both levels to GDS and collects the hand-off views in
 `build/handoff`. `make signoff` does the same, then runs `signoff run` at
 both levels and the project's own checks, and fails at the end on any miss.
-It took 4 h 47 min at 8 threads in the run record release_1_0_1: the lane
+The own checks run beside the two sign-off runs, which take
+`SIGNOFF_JOBS` cores (default 6), into `build/signoff/own_checks.log`,
+printed when both end.
+It took 4 h 47 min at 8 threads in the run record release_1_0_1, with the
+checks after sign-off: the lane
 1 h 30 min (82 min of it in detailed route), the top 1 h 53 min (detailed route 31 min, the ECO's three rounds 36, 22 and 14 min), sign-off 29 min and our checks 55 min.
 Where the ECO's route ends on markers of its own,
 `flow/lib/eco_sessions.sh` runs it again in a new session, at most twice.
@@ -320,8 +324,8 @@ Other targets: `make lane-place`, `make top-place`,
 check-scan-shift`, `make check-reset-x`, `make gatesim-cases`, `make
 check-latency`, `make check-latency-gates`, `make check-top-final`, `make
 check-top-clock`, `make check-top-views`, `make check-top-abstract`, `make
-check-neighbour-bus`, `make check-lane`, `make check-group-start`, `make top-patch` and `make
-check-patch`. `make` reads release 1.0.1's top RTL from the repository's
+check-neighbour-bus`, `make check-lane`, `make check-group-start`, `make top-patch`, `make
+check-patch` and `make check-rail-feed`. `make` reads release 1.0.1's top RTL from the repository's
 history (`git archive 4c227eb`), so it needs a clone that holds that
 commit; CI does not.
 Set `THREADS` to pin the tool thread count (default 8). The top's stages
