@@ -140,6 +140,60 @@ passing at each. The top's ``[frozen]`` figures in that run::
    cells_added=18 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=694
    setup_slack_func_SS_ns=0.018906 hold_slack_func_SS_ns=0.002837 hold_slack_func_FF_ns=0.005744
 
+``make signoff`` on the trial
+------------------------------
+
+``make signoff THREADS=8`` then ran in the trial's checkout at ed9db9f,
+with both levels' ``6_final`` databases given to make as done, to try the
+target with the own checks beside the two sign-off runs (02:34 on). Its
+sign-off runs, at ``-j 6``::
+
+   SIGNOFF PASS fgx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fgx_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The own checks' sub-makes are not given make's ``-o`` options, and the
+stamp of the top's ECO rounds holds the ECO scripts, which release 1.1
+changed (its patch mode), so ``check-top-final`` rebuilt the top's
+``6_final`` from the copied ``6_1_fill`` with release 1.1's flow (three
+rounds, 02:44 to 04:11) and then ``7_patch`` (04:14 to 04:23). Both came
+out the same as before: ``6_final.odb`` and ``6_final.v`` are
+byte for byte release 1.0.1's, the patch that ``scripts/start_patch.py``
+wrote from it equals the committed one, the feed report is the same, and
+``7_patch.v`` is the first trial's. No stamp of an earlier stage of either
+level changed. So release 1.1's flow rebuilds release 1.0.1's top exactly
+at ``THREADS=8``, as release 1.1's clean rebuild needs.
+
+Flat timing fails at FF
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Among the own checks of that run, ``make check-flat`` (the top with the
+lane's netlist and parasitics in all eight lanes) fails on the patched
+top, where release 1.0.1 passed with hold +2.6 ps::
+
+   PASS flat_timing func slow: setup 20.9 ps, 0 violating endpoints, register to register
+   FAIL flat_timing func fast: hold -1.6 ps, 6 violating endpoints, register to register; ports hold 7.0 ps (0), setup 371.8 ps (0) for information; 98 s
+   PASS flat_timing shift slow: setup 9111.9 ps, 0 violating endpoints, register to register
+   PASS flat_timing shift fast: hold 3.2 ps, 0 violating endpoints, register to register
+
+The six endpoints are lane 0's client-stage registers at the top,
+``client_block[38]`` (-1.6 ps), ``[0]`` (-1.0), ``[48]`` (-0.9), ``[40]``
+(-0.8), ``[52]`` (-0.5) and ``[19]`` (-0.0), each fed from
+``u_lane0/u_tagger.cli_block_n[...]``. The same script on the unpatched
+``6_final`` of the same build passes (+2.6 ps; ``client_block[38]`` +5.4
+ps). Along ``client_block[38]``'s path the data arrives at the same time
+(285.3 against 285.1 ps), and the capturing clock 7.2 ps later (282.0
+against 274.8 ps): the wire from the trunk buffer ``clock_middle_west`` to
+``clock_balance_406474`` now takes 27.0 ps with 31.6 fF on the net, against
+about 20 ps and 27.4 fF. That net's wire is the same 72 shapes and 144.8
+um in both databases (it is a clock net, which the patch round holds), so
+the change is its coupling to signal nets that the patch's session routed
+again beside it in the middle of the die. Sign-off, which times the lanes
+by their models, reads hold +2.8 ps at SS and +5.7 ps at FF.
+
+Release 1.1 cannot be released with this miss; it stays open until the
+patch round keeps the clock trunk's neighbours or repairs these paths, and
+the trial is run again.
+
 The timing models
 -----------------
 
@@ -165,9 +219,8 @@ What was not done
 
 * This is not release 1.1's clean rebuild: the patch ran on a copy of
   release 1.0.1's build, and its sign-off ran in the trial's checkout. The
-  figures recorded here are what that rebuild must repeat, which it can
-  only if it builds release 1.0.1's top exactly again at ``THREADS=8``, as
-  release 1.0.1 repeated release 1.0.
+  lane and the top's stages up to ``6_1_fill`` were not rebuilt with
+  release 1.1's flow; their stamps did not change.
 * The feeds keep a clearance of one pitch, which is wider than the kit's
   spacing; sign-off's DRC passed on them, and no tighter placement was
   tried.
