@@ -190,6 +190,15 @@ the change is its coupling to signal nets that the patch's session routed
 again beside it in the middle of the die. Sign-off, which times the lanes
 by their models, reads hold +2.8 ps at SS and +5.7 ps at FF.
 
+Every other own check of the run passed, ``check-patch``,
+``check-rail-feed``, ``check-top-views`` (7,572 arcs within 1.72, 1.39 and
+1.24 ps), ``check-top-abstract``, ``check-neighbour-bus`` (no marker beyond
+the top's own 143,440), ``check-reset-x``, ``gatesim-cases``, the latency
+checks, ``check-group-start`` (all four runs) and ``check-power-sources``
+among them, and E3 found no withdrawn shape (7 DEF, 8 GDS, 4 LEF, 20
+databases, 22 netlists). ``make signoff`` ended with status 2 on
+``check-flat`` alone.
+
 Release 1.1 cannot be released with this miss; it stays open until the
 patch round keeps the clock trunk's neighbours or repairs these paths, and
 the trial is run again.

@@ -44,7 +44,11 @@ if {!$eco_resume} { puts [format "before the ECO: setup %.1f ps on %d endpoints,
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : $hold_margin}]
-set eco_reach_um 2.0
+# A functional patch routes again only the nets of cells within half a
+# micron of its own: with 2 um its session routed 820 nets, and those beside
+# the trunk wire from clock_middle_west added 4.2 fF and 7 ps to it, which
+# flat timing read as hold -1.6 ps at FF at lane 0's client-stage registers
+set eco_reach_um [expr {$eco_patch ne "" ? 0.5 : 2.0}]
 set eco_marker_reach_um 1.0
 # Passes of the ECO's detailed route. In the top's first round on the route
 # of top_m7_corners the last two markers stood from the sixth pass to the
