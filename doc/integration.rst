@@ -136,9 +136,9 @@ clean rebuild of release 1.1 has run):
    * - ``fgx_top_slow.lib``, ``fgx_top_typical.lib``, ``fgx_top_fast.lib``
      - the same 3,786 arcs with the same pins (``scripts/compare_lib_arcs.py``);
        values change where the patch's session routed a net again, by
-       up to 32 ps (``client_id[133]``'s clock to output, 31.8 ps faster
-       at SS) and 19 ps (``scan_in[6]``'s setup), and the clock's insertion
-       by 0.3 ps at most
+       up to 16 ps (``client_id[155]``'s clock to output at SS) and 11 ps
+       (``core_rst_n``'s setup at SS), and the clocks' insertion by 0.15 ps
+       at most
    * - ``fgx_top.lef``, every SDC, both pin orders, and every lane view
      - none (the same files): pins, pin order, outline and abstract are
        unchanged

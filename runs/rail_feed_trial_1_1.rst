@@ -199,13 +199,48 @@ among them, and E3 found no withdrawn shape (7 DEF, 8 GDS, 4 LEF, 20
 databases, 22 netlists). ``make signoff`` ended with status 2 on
 ``check-flat`` alone.
 
-Release 1.1 cannot be released with this miss; it stays open until the
-patch round keeps the clock trunk's neighbours or repairs these paths, and
-the trial is run again.
+The patch round's reach
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch round routed again every net of the cells within 2 um of its
+own, the reach of the ECO rounds. From commit f233a4a it takes 0.5 um. The
+stage ran again on a second copy of the same build, with that setting
+(05:22 to 05:29, ``THREADS=8``)::
+
+   ECO patch: 18 cells added, 8 removed, 18 nets made, 8 removed, 69 nets to route again
+   ECO nets rerouted: 485
+   ECO route violations: 0 on the nets it routed, 0 spacing against a tree net's rule, 0 between nets it left as they were
+   worst setup slack (ps): 18.6
+   worst hold slack (ps): 8.3
+   7_patch: 404.13 s
+
+and ``make check-flat`` on it passes at every mode and corner::
+
+   PASS flat_timing func slow: setup 21.9 ps, 0 violating endpoints, register to register
+   PASS flat_timing func fast: hold 2.6 ps, 0 violating endpoints, register to register
+   PASS flat_timing shift slow: setup 9112.9 ps, 0 violating endpoints, register to register
+   PASS flat_timing shift fast: hold 3.1 ps, 0 violating endpoints, register to register
+
+``client_block[38]`` reads +4.9 ps, its capturing clock reaching it at
+275.4 ps (274.8 in release 1.0.1), with 28.1 fF on the trunk's net.
+
+The views that ``make handoff`` wrote from it (with make told that
+``7_patch.odb`` was done, since f233a4a changes ``flow/lib/eco.tcl`` by a
+comment beside the setting that this run used) differ from release
+1.0.1's in the same files as above, and the lane's GDS and SPEF in their
+time stamps alone. The same 3,786 arcs stand in the top's models at each
+corner, with their largest changes at SS::
+
+   largest change of rising_edge cell_fall: 15.9731 at client_id[155] (related core_clk)
+   largest change of setup_rising rise_constraint: 11.1134 at core_rst_n (related core_clk)
+   largest change of hold_rising rise_constraint: 4.0223 at test_mode (related core_clk)
+   largest change of min_clock_tree_path cell_rise: 0.1433 at axi_clk (related -)
 
 The timing models
 -----------------
 
+This section is of the first patch run, with the reach of 2 um; the
+views of the second are in *The patch round's reach*.
 ``make handoff`` on the trial wrote the top's views from the patched top.
 Against release 1.0.1's hand-off folder, the lane's views, the top's
 abstract, pin order and constraints are the same files; the top's netlist,

@@ -68,11 +68,16 @@ VDD and 1.06% VSS, setup +18.9 ps and hold +2.8 ps at SS among its checks)
 and the lane SIGNOFF PASS. Their figures are recorded in
 `runs/signoff.csv`, and a second pair of runs on the same build with those
 figures committed read SIGNOFF PASS with the record check compared (lane
-29 checks, top 31). But `make signoff` on that build fails one of our
-own checks: flat timing reads hold -1.6 ps at FF on six of lane 0's
+29 checks, top 31). `make signoff` on that build then failed one of our
+own checks: flat timing read hold -1.6 ps at FF on six of lane 0's
 client-stage registers at the top (release 1.0.1: +2.6 ps), where the
-capturing clock's trunk wire now couples to signal nets that the patch's
-session routed again beside it (run record rail_feed_trial_1_1). No clean
+capturing clock's trunk wire coupled to signal nets that the patch's
+session had routed again beside it. From f233a4a the patch round routes
+again only the nets of cells within 0.5 um of its own (485 nets instead of
+820), and on a second copy of the build flat timing passes at every mode
+and corner (hold +2.6 ps at FF) (run record rail_feed_trial_1_1). The
+figures in `runs/signoff.csv` are still the first patch run's, so they
+must be recorded again from the second before the release. No clean
 `make signoff` of release 1.1 has run, so release 1.1 is not signed off;
 the figures below are release 1.0.1's.
 
@@ -258,11 +263,13 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - Release 1.1's group-start correction is committed with its patch stage
   and rail feeds but not released: no clean rebuild of it has run, its
   sign-off passes only on the trial build, and on that build `make
-  check-flat` fails with hold -1.6 ps at FF on six client-stage registers
-  of lane 0 (run record rail_feed_trial_1_1). The capturing clock's trunk
-  wire from `clock_middle_west` is held by the patch round, but the
-  signal nets that the round routed again beside it add 4.2 fF and 7 ps to
-  it; the patch round must keep those neighbours or repair these paths. Release 1.0.1, the signed-off release, still starts
+  check-flat` failed with hold -1.6 ps at FF on six client-stage
+  registers of lane 0 while the patch round routed again every net within
+  2 um of its cells (run record rail_feed_trial_1_1): the capturing
+  clock's trunk wire from `clock_middle_west` kept its shapes, but the
+  signal nets routed beside it added 4.2 fF and 7 ps to it. With 0.5 um
+  the check passes; sign-off of that patch run and its recorded figures
+  are in progress. Release 1.0.1, the signed-off release, still starts
   the group with its first lane alone; `make check-group-start` passes on
   the RTL of this commit and failed on release 1.0.1's (run record
   group_start_rtl_1_0_1).
