@@ -128,7 +128,7 @@ clean rebuild of release 1.1 has run):
        moved (``flow/fgx_top/patch.tcl``); every other cell keeps its name,
        size and place
    * - ``fgx_top.gds``
-     - the patch's cells and the 694 nets that its session routed again,
+     - the patch's cells and the 436 nets that its session routed again,
        and the rail feeds (7 via stacks and 151 M3 jumpers on VSS, M2 to
        M5, inside the die)
    * - ``fgx_top.spef``

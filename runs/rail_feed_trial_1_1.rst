@@ -224,6 +224,19 @@ and ``make check-flat`` on it passes at every mode and corner::
 ``client_block[38]`` reads +4.9 ps, its capturing clock reaching it at
 275.4 ps (274.8 in release 1.0.1), with 28.1 fF on the trunk's net.
 
+``signoff run signoff/fgx_top.toml -j 10 --record`` on that build, with the
+lane's report of the run above (05:38 to 06:06)::
+
+   PASS  frozen, equiv, lvs, ir, mutants, drc and the rest
+   cells_added=18 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=436
+   setup_slack_func_SS_ns=0.021913 hold_slack_func_SS_ns=0.010407 hold_slack_func_FF_ns=0.008313
+   drop/VDD: 1.0739 % (at most 2); drop/VSS: 1.0564 % (at most 2)
+   SIGNOFF PASS fgx_top: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures replace the first patch run's in ``runs/signoff.csv``: setup
++21.9 ps, hold +8.3 ps, wire 393,997 um, power 305.66 mW. The record
+check has not yet compared them in a run of its own.
+
 The views that ``make handoff`` wrote from it (with make told that
 ``7_patch.odb`` was done, since f233a4a changes ``flow/lib/eco.tcl`` by a
 comment beside the setting that this run used) differ from release

@@ -26,11 +26,11 @@ fgx_top,core_area_um2,90241
 fgx_top,die_area_um2,91581.7
 fgx_top,excepted_endpoints,914
 fgx_top,exceptions,6
-fgx_top,hold_slack_ns,0.002837
+fgx_top,hold_slack_ns,0.008313
 fgx_top,max_delays_ns,10.909
 fgx_top,period_ns,0.909
-fgx_top,power_mw,305.656
-fgx_top,setup_slack_ns,0.018906
+fgx_top,power_mw,305.655
+fgx_top,setup_slack_ns,0.021913
 fgx_top,synth_cells,8907
 fgx_top,timed_endpoints,17682
-fgx_top,wire_length_um,394034
+fgx_top,wire_length_um,393997

@@ -75,9 +75,9 @@ capturing clock's trunk wire coupled to signal nets that the patch's
 session had routed again beside it. From f233a4a the patch round routes
 again only the nets of cells within 0.5 um of its own (485 nets instead of
 820), and on a second copy of the build flat timing passes at every mode
-and corner (hold +2.6 ps at FF) (run record rail_feed_trial_1_1). The
-figures in `runs/signoff.csv` are still the first patch run's, so they
-must be recorded again from the second before the release. No clean
+and corner (hold +2.6 ps at FF), and the top's sign-off reads SIGNOFF
+PASS (setup +21.9 ps, hold +8.3 ps at FF, 436 nets routed again), whose
+figures `runs/signoff.csv` now holds (run record rail_feed_trial_1_1). No clean
 `make signoff` of release 1.1 has run, so release 1.1 is not signed off;
 the figures below are release 1.0.1's.
 
@@ -268,8 +268,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   2 um of its cells (run record rail_feed_trial_1_1): the capturing
   clock's trunk wire from `clock_middle_west` kept its shapes, but the
   signal nets routed beside it added 4.2 fF and 7 ps to it. With 0.5 um
-  the check passes; sign-off of that patch run and its recorded figures
-  are in progress. Release 1.0.1, the signed-off release, still starts
+  the check passes and the top's sign-off passes; `make signoff` as a
+  whole has not run on that patch. Release 1.0.1, the signed-off release, still starts
   the group with its first lane alone; `make check-group-start` passes on
   the RTL of this commit and failed on release 1.0.1's (run record
   group_start_rtl_1_0_1).
