@@ -115,8 +115,7 @@ release_1_0_1):
 
 Release 1.1 patches the top's logic and adds rail feeds to its grid, and
 leaves the lane as it was. Compared file by file with release 1.0.1's
-hand-off folder, on the trial build of run record rail_feed_trial_1_1 (no
-clean rebuild of release 1.1 has run):
+hand-off folder, on the clean rebuild of run record release_1_1:
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +139,12 @@ clean rebuild of release 1.1 has run):
        (``core_rst_n``'s setup at SS), and the clocks' insertion by 0.15 ps
        at most
    * - ``fgx_top.lef``, every SDC, both pin orders, and every lane view
+       but the lane's GDS and SPEF
      - none (the same files): pins, pin order, outline and abstract are
        unchanged
+   * - ``fgx_lane.gds``, ``fgx_lane.spef``
+     - the same layout (KLayout's ``LayoutDiff``) and parasitics; the
+       files differ in time stamps alone
 
 The committed SDC files source the sign-off tool's own procedures
 (``/opt/signoff/sdc.tcl``), which turn each port budget into an input or

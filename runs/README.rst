@@ -332,3 +332,23 @@ diagnosis and what followed.
      - 0
      - 0 after the patch's route; DRC clean
      - 2,931 cells, 69,584 lanes
+   * - rail_feed_trial_1_1
+     - ``fgx_top``
+     - 0cc1ca7 to fcdb658, on copies of release_1_0_1's build
+     - rail feeds on the north band's unfed VSS rail ahead of the patch (IR 1.07% VDD, 1.06% VSS); with a patch reach of 2 um flat timing missed hold at FF by 1.6 ps, with 0.5 um it passes and both levels read SIGNOFF PASS
+     - +21.9 (sign-off)
+     - 0
+     - +10.4 at SS, +8.3 at FF (sign-off)
+     - 0
+     - 0 after the patch's route; DRC clean
+     - 2,715 cells, 69,584 lanes
+   * - release_1_1
+     - both
+     - fcdb658 (make signoff and --release)
+     - make signoff from an empty folder in one invocation: release 1.0.1's top rebuilt byte for byte, then the group-start patch with rail feeds (18 cells added, 8 removed, 436 nets routed again); SIGNOFF PASS at both levels there and in signoff run --release
+     - lane +12.3, top +21.9 (sign-off)
+     - 0
+     - lane +9.4, top +8.3 (sign-off)
+     - 0
+     - 0 (DRC clean at both levels)
+     - lane 2,449 cells; top 2,715 cells, 69,584 lanes

@@ -12,109 +12,83 @@ partitions (`fgx_lane`, ten 64x64 register-file macros each) and a top
 ![fgx_top routed, eight lanes in two rows of four](runs/fgx_top_route.png)
 
 The routed top above and the routed lane (`runs/fgx_lane_final.png`) come
-from the run record release_1_0. Release 1.0.1 has the same layout at both
-levels (run record release_1_0_1).
+from the run record release_1_0. Releases 1.0.1 and 1.1 have the same
+layout at the lane; release 1.1's top is release 1.0.1's with the
+group-start patch and the rail feeds (`runs/fgx_top_rail_feeds.png`, run
+record rail_feed_trial_1_1).
 
 ## Status
 
-**Release 1.0.1 is signed off at both levels.** It is commit 4c227eb.
+**Release 1.1 is signed off at both levels.** It is commit fcdb658.
 One `make signoff THREADS=8` of that commit in a fresh clone with an empty
 build folder and an empty HOME, with the locked limits beside the clone
-(run record release_1_0_1, 18:47 to 23:34), rebuilt the lane and the top
-from synthesis to GDS, wrote the hand-off views and ran the sign-off and
+(run record release_1_1, 06:28 to 12:55), rebuilt the lane from synthesis
+to GDS, rebuilt release 1.0.1's top from its RTL byte for byte, patched it
+in the stage `7_patch`, wrote the hand-off views and ran the sign-off and
 our own checks at both levels. In that invocation:
 
 - `signoff run` of the lane reads SIGNOFF PASS (29 checks) and of the top
-  SIGNOFF PASS (30 checks);
-- every one of our own checks passes, the two new checks of the top's
-  abstract and the four-state reset's data judgement among them, and
-  `make signoff` exited with status 0.
+  SIGNOFF PASS (31 checks, the frozen check among them, and the record check comparing the figures that `runs/signoff.csv` holds);
+- every one of our own checks passes, flat timing, the patch's own check, the rail feeds' readback and the four group-start cases among them, and `make signoff` exited with status 0.
 
 `signoff run --release` on that build reads SIGNOFF PASS at the lane (29
-checks) and at the top (30 checks). The figures repeat release 1.0's
-exactly, but for the top's power (289.53 mW against 289.48 mW).
-signoff/pending is empty. The commits after 4c227eb add the run records
-and this README, and carry release 1.1's work, which is not released.
+checks) and at the top (31 checks), the top's at its second start: its first, started beside `make`'s lane sign-off, failed its power, IR, levels and record checks on the lane's report, which was not yet written (run record release_1_1). signoff/pending is empty. The
+commits after fcdb658 add the run record release_1_1 and this README.
 
-**Release 1.1 is in progress and not signed off.** It corrects the group
-start (design review row M9): the aligner waited only for lanes whose write
-side was on, so a group that came up at its skews started with its first
-lane alone, and the other lanes joined a multiframe later. The start now
-waits for every enabled lane that is not refused and has no loss of
-signal, still bounded by the expiry of the earliest valid marker. The
-commits after 4c227eb carry, in this order, the four group-start runs that
-fail on release 1.0.1's RTL (run record group_start_rtl_1_0_1), the
-protocol model's check of the same case, the release 1.0.1 record, the RTL
-correction, the documents, the patch stage, the bench's expectations under
-the new rule, the four-state reset bench at the group-start runs' skews,
-and the patch itself.
+Release 1.1 corrects the group start (Itzehoe-FGX design review, row M9):
+the aligner of release 1.0.1 waited only for lanes whose write side was
+on, so a group that came up at its skews started with its first lane
+alone, and the other lanes joined a multiframe later. The start now waits
+for every enabled lane that is not refused and has no loss of signal,
+still bounded by the expiry of the earliest valid marker (Itzehoe-FGX
+interface, Group aligner; Itzehoe-FGX specification, Group start). `make
+check-group-start` runs the four group-start cases; they failed on release
+1.0.1's RTL (run record group_start_rtl_1_0_1) and pass on release 1.1's,
+and the four-state reset bench now runs at their skews.
 
-Release 1.1 changes the top by a functional patch on release 1.0.1's
-routed top, not by a new place and route. `make` builds release 1.0.1's
-top from its own RTL, which it reads from the repository's history at
-4c227eb (a clone with its history is needed), and the stage `7_patch`
-first adds rail feeds to that routed top and then adds 18 cells, moves the
-four inputs of the two cells that formed the old wait term and removes the
-8 cells that then drive nothing (`flow/fgx_top/patch.tcl`, written by
-`scripts/start_patch.py`). The rail feeds (`flow/lib/rail_feed.py`) are
-via stacks and M3 jumpers, metal only and clear of every routed wire, on
-the north band's lowest VSS rail, which the grid generator left without a
-strap at the lanes' halo: on the first trial (run record patch_trial_1_1)
-that rail's east end read 2.60% on VSS against 2.0%, once every lane's
-client stage ran in sign-off's workload. On a copy of the release 1.0.1
-build at `THREADS=8` (run record rail_feed_trial_1_1) the patched top with
-its feeds reads SIGNOFF PASS (frozen, equivalence, DRC, LVS, IR at 1.07%
-VDD and 1.06% VSS, setup +18.9 ps and hold +2.8 ps at SS among its checks)
-and the lane SIGNOFF PASS. Their figures are recorded in
-`runs/signoff.csv`, and a second pair of runs on the same build with those
-figures committed read SIGNOFF PASS with the record check compared (lane
-29 checks, top 31). `make signoff` on that build then failed one of our
-own checks: flat timing read hold -1.6 ps at FF on six of lane 0's
-client-stage registers at the top (release 1.0.1: +2.6 ps), where the
-capturing clock's trunk wire coupled to signal nets that the patch's
-session had routed again beside it. From f233a4a the patch round routes
-again only the nets of cells within 0.5 um of its own (485 nets instead of
-820), and on a second copy of the build flat timing passes at every mode
-and corner (hold +2.6 ps at FF), and the top's sign-off reads SIGNOFF
-PASS (setup +21.9 ps, hold +8.3 ps at FF, 436 nets routed again), whose
-figures `runs/signoff.csv` now holds (run record rail_feed_trial_1_1). No clean
-`make signoff` of release 1.1 has run, so release 1.1 is not signed off;
-the figures below are release 1.0.1's.
+The top changes by a functional patch on release 1.0.1's routed top, not
+by a new place and route. `make` builds release 1.0.1's top from its own
+RTL, which it reads from the repository's history at 4c227eb (a clone with
+its history is needed), and the stage `7_patch` first adds rail feeds to
+that routed top (`flow/lib/rail_feed.py`: 7 via stacks and 151 M3 jumpers
+on the north band's lowest VSS rail, which the grid generator left without
+a strap at the lanes' halo), then adds 18 cells, moves the four inputs of
+the two cells that formed the old wait term, removes the 8 cells that then
+drive nothing (`flow/fgx_top/patch.tcl`, written by
+`scripts/start_patch.py`) and routes again the 485 nets within 0.5 um of
+its cells. Sign-off's `[frozen]` check keeps ports, pins, pin order,
+outline, clock tree and placement against release 1.0.1's routed top, with
+the 8 removed cells named, and reads no change in any kept item, 18 cells added, 8 removed, none resized or moved, 436 nets routed again. Its equivalence check
+proves the patched netlist against the synthesized 1.1 RTL.
 
-Release 1.0.1 corrects the hand-off views, their checks and the notes, and
-changes no RTL, floorplan or route. From release 1.0 (commit f5b1c8c):
+From release 1.0.1 (commit 4c227eb), in the hand-off views:
 
 | Hand-off view | Change |
 |---|---|
-| `fgx_top.lef` | M7 is obstructed only outside the reserved tracks, so a neighbour's bus can cross on the 16 reserved tracks of every period; V6 and V7 are obstructed. Pins and every other layer are unchanged. |
-| `fgx_lane_*.lib`, `fgx_top_*.lib` | `VDD` and `VSS` are supply pins (`pg_pin`, `voltage_map` at 0.63, 0.70 and 0.77 V) and every signal pin is related to them; the arcs are unchanged. |
-| `fgx_top.gds`, `fgx_lane.gds`, both SPEF | the same layout and parasitics; the files differ only in time stamps |
-| `fgx_lane.lef`, both netlists, every SDC, both pin orders | the same files |
+| `fgx_top.v` | the patch: 18 cells added, 8 removed, four input pins moved; every other cell keeps its name, size and place |
+| `fgx_top.gds` | the patch's cells, the nets its session routed again, and the rail feeds (VSS shapes on M2 to M5 inside the die) |
+| `fgx_top.spef` | the nets routed again |
+| `fgx_top_slow.lib`, `fgx_top_typical.lib`, `fgx_top_fast.lib` | the same 3,786 arcs and pins; values change by up to 16.0 ps (`client_id[155]`'s clock to output at SS), setups by up to 11.1 ps (`core_rst_n` at SS), clock insertion by 0.14 ps |
+| `fgx_top.lef`, `fgx_top.pins`, the top's SDC files | the same files: pins, pin order, outline and abstract are unchanged |
+| every lane view | the same files, but the lane's GDS and SPEF in their time stamps |
 
-Besides the views:
+Sign-off's figures change with the workload: every lane's clients now run
+from the group's first multiframe, so the lane's power reads 36.9 mW
+(35.1 in release 1.0.1) and the top's 305.7 mW (289.5). Top setup
+and hold are in the table below.
 
-- `make check-top-abstract` reads the top's abstract back with the routed
-  top, and `make check-neighbour-bus` routes a neighbour's bus across it
-  and runs the kit's DRC deck on it merged with `fgx_top.gds`. Both fail on
-  release 1.0's abstract (`tests/cases/top_abstract_bloated.lef`).
-- The four-state reset bench judges every data output bit in each cycle
-  where its valid is 1, at both levels, with traffic on all eight lanes;
-  `make gatesim-cases` shows it failing on a floating data flop at each
-  level.
-- The top's ECO rounds after the first share one recipe in `flow/top.mk`,
-  and `TOP_ECO_ROUNDS` sets their number.
-- Releases are named by their commit: release 1.0 is f5b1c8c, and the tag
-  that this README used to name was never in the repository.
-
-Release 1.0 (commit f5b1c8c, run record release_1_0) closed the top, which
-had last read SIGNOFF OPEN on 19 data-slew pins (release_build), with spans
-on M7 and corner repeaters round the lanes (top_m7_corners), no M6 or M7
-global-route capacity in the cells that straddle a lane's edges
-(top_eco_pin_edges), a third ECO round (top_slew_round3), and `scan_in`
-into the lanes listed as a static crossing in the functional mode.
+Release 1.0.1 (commit 4c227eb, run record release_1_0_1) corrected the
+hand-off views (the top's abstract with the M7 reservation open, supply
+pins in every timing model) and their checks, and changed no RTL,
+floorplan or route. Release 1.0 (commit f5b1c8c, run record release_1_0)
+closed the top with spans on M7 and corner repeaters round the lanes, a
+third ECO round, and `scan_in` into the lanes listed as a static crossing
+in the functional mode. Releases are named by their commit.
 
 The RTL is frozen at commit 27e0a50 (Itzehoe-FGX specification,
-Verification). At freeze the outlines are:
+Verification); since then only the top's group aligner has changed, for
+release 1.1, after the group-start runs that show the fault had landed and
+failed on it. At freeze the outlines are:
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -123,31 +97,31 @@ Verification). At freeze the outlines are:
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 105,101 cells at synthesis (8 x 12,037 + 8,805), 145,159 placed at the end (8 x 15,361 + 22,271), no logic added to reach the estimate | release_1_0_1 |
-| Lane cells | at most 42,000 (planned 21,000) | 12,037 after synthesis, 15,361 placed at the end | release_1_0_1 |
-| Top cells of its own | at most 28,000 (planned 14,000) | 8,805 after synthesis, 22,271 placed at the end | release_1_0_1 |
-| Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | release_1_0_1 (as lane_trunk_split) |
-| Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | release_1_0_1, `make check-lane` |
-| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | release_1_0_1, `make check-lane` |
-| Core clock at SS, top | 909 ps | sign-off WNS +23.8 ps (`s_axi_araddr[5]` to `s_axi_rdata[22]`), hold +8.3 ps at FF | release_1_0_1 |
-| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps, worst 291.0 ps in sign-off; on the flow's extraction 0 over 320 ps and 131 over 250 ps after the third ECO round (2 and 157 after the second) | release_1_0_1, top_slew_round3 (`scripts/span_slew.tcl`) |
-| Flat timing | setup and hold across the hierarchy | setup +32.1 ps at SS, hold +2.6 ps at FF, register to register | release_1_0_1, `make check-flat` |
-| Group throughput | 16 blocks a cycle | 16.0 | bench `test=workload` (f4bdde7) |
-| Lane throughput | 2 blocks a cycle | 2.0 | bench `test=workload` (f4bdde7) |
-| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0_1) |
-| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_0_1) |
-| PHY add and remove under traffic (E2) | both latencies met, no block lost | passes in 17,041 cycles | bench `test=phy_add_remove` (f4bdde7) |
+| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 105,203 cells at synthesis (8 x 12,037 + 8,907), 145,169 placed at the end (8 x 15,361 + 22,281), no logic added to reach the estimate | release_1_1 |
+| Lane cells | at most 42,000 (planned 21,000) | 12,037 after synthesis, 15,361 placed at the end | release_1_1 (as release_1_0_1) |
+| Top cells of its own | at most 28,000 (planned 14,000) | 8,907 after synthesis of the 1.1 RTL, 22,281 placed at the end (release 1.0.1's 22,271, 18 added and 8 removed by the patch) | release_1_1 |
+| Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | release_1_1 (as lane_trunk_split) |
+| Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | release_1_1, `make check-lane` |
+| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | release_1_1, `make check-lane` |
+| Core clock at SS, top | 909 ps | sign-off WNS +21.9 ps (`u_group_aligner.count[6]` to `aln_read[7]`), hold +10.4 ps at SS and +8.3 ps at FF | release_1_1 (release 1.0.1: +23.8 ps, +11.1 and +8.3 ps) |
+| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps, worst 311.3 ps in sign-off (release_1_1; 291.0 ps in release_1_0_1); on the flow's extraction 0 over 320 ps and 131 over 250 ps after the third ECO round (2 and 157 after the second) | release_1_0_1, top_slew_round3 (`scripts/span_slew.tcl`) |
+| Flat timing | setup and hold across the hierarchy | setup +21.9 ps at SS, hold +2.6 ps at FF, register to register | release_1_1, `make check-flat` (release 1.0.1: +32.1 and +2.6 ps) |
+| Group throughput | 16 blocks a cycle | 16.0 | bench `test=workload`, sign-off's bench (release_1_1) |
+| Lane throughput | 2 blocks a cycle | 2.0 | bench `test=workload`, sign-off's bench (release_1_1) |
+| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final (patched) netlist (release_1_1) |
+| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final (patched) netlist (release_1_1) |
+| PHY add and remove under traffic (E2) | both latencies met, no block lost | passes in 17,041 cycles | bench `test=phy_add_remove`, sign-off's bench (release_1_1) |
 | Skew tolerance | 328 ns planned | 352 ns by design at depth 320 | Itzehoe-FGX specification, Skew tolerance |
-| SLVT share | at most 35% of cells | lane 8.7%, top 2.3% | release_1_0_1 |
-| Lane utilization | 54% at start | 58.8% routed | release_1_0_1 |
-| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_0_1 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.28% VDD, 0.26% VSS; top 1.02% VDD, 1.33% VSS | release_1_0_1 |
-| Power at TT | | lane 35.1 mW; top 289.5 mW with the lanes (estimates: the register file's view is typical only) | release_1_0_1 |
-| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths on the final netlists | release_1_0_1, `make check-scan-shift` |
-| Reset with four-state logic | no control output unknown, no data bit unknown behind a high valid | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together, with traffic on all eight lanes | release_1_0_1, `make check-reset-x` |
-| M7 reservation in the abstract | 16 of every 48 M7 tracks free for a neighbour over the block | 1,936 tracks open from edge to edge, every top M7 shape obstructed; a bus of 160 nets on 10 periods routed and DRC-clean beside the top's own markers | release_1_0_1, `make check-top-abstract`, `make check-neighbour-bus` |
-| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 6 DEF, 7 GDS, 4 LEF, 18 databases and 7 netlists of the build and hand-off folders | release_1_0_1, `scripts/find_withdrawn.py` in `make signoff` |
-| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 29 checks; top PASS, 30 checks; in `make signoff` and in `signoff run --release`, nothing pending | release_1_0 (0c78ead; --release at f5b1c8c) |
+| SLVT share | at most 35% of cells | lane 8.7%, top 2.4% | release_1_1 |
+| Lane utilization | 54% at start | 58.8% routed | release_1_1 |
+| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_1 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.28% VDD, 0.26% VSS; top 1.07% VDD, 1.06% VSS, with every lane's clients running in the workload and the rail feeds | release_1_1 (release 1.0.1's top: 1.02% and 1.33%) |
+| Power at TT | | lane 36.9 mW; top 305.7 mW with the lanes (estimates: the register file's view is typical only); every lane's clients run from the group's first multiframe | release_1_1 (release 1.0.1: 35.1 and 289.5 mW) |
+| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths on the final netlists | release_1_1, `make check-scan-shift` |
+| Reset with four-state logic | no control output unknown, no data bit unknown behind a high valid | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together, with traffic on all eight lanes at the group-start runs' skews | release_1_1, `make check-reset-x` |
+| M7 reservation in the abstract | 16 of every 48 M7 tracks free for a neighbour over the block | 1,936 tracks open from edge to edge, every top M7 shape obstructed; a bus of 160 nets on 10 periods routed and DRC-clean beside the top's own markers | release_1_1, `make check-top-abstract`, `make check-neighbour-bus` |
+| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 7 DEF, 7 GDS, 4 LEF, 20 databases and 22 netlists of the build and hand-off folders | release_1_1, `scripts/find_withdrawn.py` in `make signoff` |
+| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 29 checks; top PASS, 31 checks (frozen among them); in `make signoff` and in `signoff run --release`, nothing pending | release_1_1 (fcdb658) |
 
 The design is at `DESKEW_DEPTH` 320 with ten macros a lane rather than the
 estimate's 256 and eight: the skew margin grew to 45 entries once the
@@ -176,15 +150,30 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   bench catches 30 of 30 and 20 of 20 at the top and meets both bars at the
   lane; the lane's three survivors need a spacing of 0 or a join of a member,
   which the interface rules out.
-- Release 1.0 (f5b1c8c) and release 1.0.1 (4c227eb): each one `make
-  signoff` from an empty build folder, both levels SIGNOFF PASS in it and
-  in `signoff run --release` (run records release_1_0 and release_1_0_1),
-  the hand-off views written from that build.
-- The top: SIGNOFF PASS, 30 checks, with no pending row: data slew, scan
-  outputs, hold, IR, DRC and LVS among them (run record release_1_0_1). Its
+- Release 1.0 (f5b1c8c), release 1.0.1 (4c227eb) and release 1.1
+  (fcdb658): each one `make signoff` from an empty build folder, both
+  levels SIGNOFF PASS in it and in `signoff run --release` (run records
+  release_1_0, release_1_0_1 and release_1_1), the hand-off views written
+  from that build.
+- The group start (design review row M9): the aligner waits for every
+  enabled lane that is not refused and has no loss of signal, bounded by
+  the earliest valid marker's expiry. The four group-start cases of `make
+  check-group-start` failed on release 1.0.1's RTL and pass on release
+  1.1's, the protocol model's check likewise, and the four-state reset
+  bench runs at their skews. On the top it is a scripted functional patch
+  (stage `7_patch`) on release 1.0.1's routed top as `make` rebuilds it,
+  checked by the stage itself (`make check-patch`, with a bad patch that
+  fails) and by sign-off's `[frozen]` and equivalence checks.
+- The north band's unfed VSS rail: rail feeds on release 1.0.1's routed top
+  (`flow/lib/rail_feed.py`), read back by `make check-rail-feed`, which
+  fails on the unfed start and on a bad report; the top's static IR drop is
+  1.07% on VDD and 1.06% on VSS.
+- The top: SIGNOFF PASS, 31 checks, with no pending row: frozen, data
+  slew, scan outputs, hold, IR, DRC and LVS among them (run record
+  release_1_1). Its
   detailed route ends clean, and its ECO runs three rounds, each routing
   only its own nets and what is near them.
-- The lane: SIGNOFF PASS (run records lane_trunk_split, release_1_0_1). Its clock tree puts
+- The lane: SIGNOFF PASS (run records lane_trunk_split, release_1_1). Its clock tree puts
   every gate next to its registers, splits leaves to 20 um and wide gated
   trunks before balancing, places each buffer at its loads and sizes it to
   them; every pin of the tree stays under the SDC's 100 ps. The flow
@@ -260,29 +249,16 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   three scripts (`flow/lib/top_abstract.tcl`,
   `scripts/check_top_abstract.tcl`, `scripts/neighbour_bus.tcl`), which the
   `duplicates` tool lists; they were left as they ran in the release.
-- Release 1.1's group-start correction is committed with its patch stage
-  and rail feeds but not released: no clean rebuild of it has run, its
-  sign-off passes only on the trial build, and on that build `make
-  check-flat` failed with hold -1.6 ps at FF on six client-stage
-  registers of lane 0 while the patch round routed again every net within
-  2 um of its cells (run record rail_feed_trial_1_1): the capturing
-  clock's trunk wire from `clock_middle_west` kept its shapes, but the
-  signal nets routed beside it added 4.2 fF and 7 ps to it. With 0.5 um
-  the check passes and the top's sign-off passes; `make signoff` as a
-  whole has not run on that patch. Release 1.0.1, the signed-off release, still starts
-  the group with its first lane alone; `make check-group-start` passes on
-  the RTL of this commit and failed on release 1.0.1's (run record
-  group_start_rtl_1_0_1).
-- The top's static IR figures come from sign-off's power workload, the
-  bench's `test=workload`. In release 1.0.1 its group starts with one lane
-  and the other lanes' clients stay idle for a multiframe (the group-start
-  fault above), so release 1.0.1's 1.33% on VSS rests on idle clients. Its
-  north band's lowest VSS rail is fed only from the channels; under
-  release 1.1's workload that rail's east end read 2.60% before the rail
-  feeds (run record patch_trial_1_1), and release 1.0.1's own drop under
-  full traffic on every lane is expected to be about the same. Release
-  1.1's feeds keep one routing pitch from every other net, wider than the
-  kit's spacing; no tighter placement was tried.
+- Release 1.1's rail feeds keep one routing pitch from every other net,
+  wider than the kit's spacing; no tighter placement was tried. Release
+  1.0.1's own IR drop with every lane's clients running was not measured:
+  its sign-off figure (1.33% on VSS) rests on a workload whose other lanes'
+  clients were idle for a multiframe, and under release 1.1's workload the
+  unfed rail's east end read 2.60% before the feeds (run record
+  patch_trial_1_1).
+- Release 1.1's worst data slew at SS is 311.3 ps at `client_slot[79]`'s D
+  pin, 8.7 ps under the cells' 320 ps (release 1.0.1: 291.0 ps); which net
+  routed again by the patch's session changed it was not traced.
 - A start that waits for a lane with signal that never reaches a
   multiframe start, or one beyond the tolerance, ends at the earliest
   marker's expiry, and that lane then runs about 316 entries deep until the
@@ -328,9 +304,12 @@ both levels and the project's own checks, and fails at the end on any miss.
 The own checks run beside the two sign-off runs, which take
 `SIGNOFF_JOBS` cores (default 6), into `build/signoff/own_checks.log`,
 printed when both end.
-It took 4 h 47 min at 8 threads in the run record release_1_0_1, with the
-checks after sign-off: the lane
-1 h 30 min (82 min of it in detailed route), the top 1 h 53 min (detailed route 31 min, the ECO's three rounds 36, 22 and 14 min), sign-off 29 min and our checks 55 min.
+It took 6 h 27 min at 8 threads in the run record release_1_1: the lane
+2 h 3 min (114 min of it in detailed route), the top 2 h 52 min (detailed
+route 44 min, the ECO's three rounds 50, 30 and 21 min, the patch stage 11
+min), and sign-off and our checks side by side 90 min. Every stage ran
+about 1.4 times as long as the same stage in release_1_0_1 (4 h 47 min,
+checks after sign-off).
 Where the ECO's route ends on markers of its own,
 `flow/lib/eco_sessions.sh` runs it again in a new session, at most twice.
 `make top-final-image lane-final-image` draws the routed pictures.
