@@ -127,3 +127,25 @@ check-group-start: $(LATENCY_BENCH)
 	  fi; \
 	done; \
 	exit $$status
+
+# Directed cases at the top's ports: lock and multiframe start after loss of
+# signal, bit errors and slips, markers and calendars at a join, register
+# clears and the tags after learning
+DIRECTED_LOCK_RUNS := lock_los_rejoin lock_omf_error_a lock_omf_error_b lock_missing_marker lock_calendar_at_start
+DIRECTED_JOIN_RUNS := join_stale_marker event_clear_edge join_disable_race tag_after_learn
+DIRECTED_RUNS = $(DIRECTED_LOCK_RUNS) $(DIRECTED_JOIN_RUNS)
+
+.PHONY: check-directed
+check-directed: $(LATENCY_BENCH)
+	@test -n "$(strip $(DIRECTED_RUNS))" || { echo "FAIL directed: no run listed"; exit 1; }
+	@status=0; \
+	for run in $(DIRECTED_RUNS); do \
+	  log=$(LATENCY)/$$run.log; \
+	  $(LATENCY_BENCH) +test=$$run +lane_ports +period_ns=0.909 > $$log 2>&1; \
+	  if ! grep -q '^BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	    echo "FAIL directed $$run: $$(grep -m1 'BENCH FAIL' $$log || echo "no verdict in $$log")"; status=1; \
+	  else \
+	    echo "PASS directed $$run"; \
+	  fi; \
+	done; \
+	exit $$status

@@ -352,3 +352,13 @@ diagnosis and what followed.
      - 0
      - 0 (DRC clean at both levels)
      - lane 2,449 cells; top 2,715 cells, 69,584 lanes
+   * - directed_cases_rtl_1_1
+     - ``fgx_top``
+     - this record's commit (bench), fcdb658 (RTL)
+     - RTL bench, make check-directed: all nine directed runs fail, on lock, multiframe start, marker, calendar, W1C clear, join and tag rules
+     -
+     -
+     -
+     -
+     -
+     -

@@ -315,6 +315,26 @@ package fgx_tb_pkg;
       return -1;
     endfunction
 
+    // Cycle in which the word holding far-end block g was at the PCS port, or -1 when it is not in the history
+    function int cycle_of(longint g);
+      for (int i = sent.size() - 1; i >= 0; i--)
+        if (sent[i].g == g)
+          return sent[i].cycle;
+      return -1;
+    endfunction
+
+    // Far-end block that a data, control or management block of this lane carries in its payload, or -1. A
+    // control block carries the low 16 bits only, which are completed from the block expected in its place.
+    function longint carried_g(logic [65:0] block, longint expected_g);
+      if (block[59:56] != {1'b0, 3'(lane)})
+        return -1;
+      if (block[65:64] == 2'b01 && (block[63:60] == 4'h9 || block[63:60] == 4'h6))
+        return longint'(block[23:0]);
+      if (block[65:64] == 2'b10 && block[63:60] == 4'h9 && block[7:0] == 8'h1E)
+        return {expected_g[63:16], block[23:8]};
+      return -1;
+    endfunction
+
     // Frame index of the next frame start this lane will send
     function longint next_frame();
       return (g_next + 8 * spacing - 1) / (8 * spacing);
@@ -616,7 +636,16 @@ module fgx_top_tb;
   int     data_errors [LANES];
   int     tag_errors [LANES];
   int     delivered_cycle [LANES][$];
+  longint join_g [LANES];
+  longint join_group_g [LANES];
+  string  first_tag_error [LANES];
   bit     check_tags = 1;
+  bit     tags_exact = 0;
+  int     late_tags [LANES];
+  int     late_tags_join [LANES];
+  longint learned_blocks = 0;
+  bit     watch_unwritten = 0;
+  int     unwritten_reads = 0;
   int     align_errors = 0;
   int     overflow_unread = -1;
   int     status_change_cycle [LANES];
@@ -1180,6 +1209,8 @@ module fgx_top_tb;
       if (data_errors[lane] <= 4)
         fail($sformatf("lane %0d: delivered %h %h, expected blocks %0d and %0d of its stream: %h %h",
                        lane, block0, block1, next_n[lane], next_n[lane] + 1, first.block, second.block));
+      if (watch_unwritten)
+        report_unwritten(lane, out_cycle, block0, block1, first.g);
       found = stream[lane].find_pair(block0, block1);
       if (found < 0) begin
         member[lane] = 0;
@@ -1205,6 +1236,8 @@ module fgx_top_tb;
     end
     if (second.cycle > latest_arrival)
       latest_arrival = second.cycle;
+    if (watch_unwritten && out_cycle - second.cycle < 13)
+      report_early_read(lane, out_cycle, first, second);
 
     begin
       bit [3:0] previous;
@@ -1223,10 +1256,16 @@ module fgx_top_tb;
         if (client_slot[8*j +: 8] != slot[half] ||
             (client_id[16*j +: 16] != client[half] && client_id[16*j +: 16] != alternative[half])) begin
           tag_errors[lane]++;
+          if (first_tag_error[lane] == "")
+            first_tag_error[lane] = $sformatf("far-end block %0d left in cycle %0d with slot %0d client %h, expected slot %0d client %h",
+                                              half ? second.g : first.g, out_cycle, client_slot[8*j +: 8],
+                                              client_id[16*j +: 16], slot[half], client[half]);
           if (tag_errors[lane] <= 4)
             fail($sformatf("client lane %0d: slot %0d client %h, expected slot %0d client %h",
                            j, client_slot[8*j +: 8], client_id[16*j +: 16], slot[half], client[half]));
-        end
+        end else if (tags_exact)
+          check_learned_tag(j, out_cycle, (half == 0) ? first.g : second.g, client_id[16*j +: 16], client[half],
+                            alternative[half]);
       end
 
     if (start_watch)
@@ -1237,6 +1276,58 @@ module fgx_top_tb;
     if (delivered_cycle[lane].size() > 2 * depth)
       void'(delivered_cycle[lane].pop_front());
     stream[lane].trim(next_n[lane]);
+  endfunction
+
+  // Far-end block that the other members deliver in this cycle, or -1 when none does
+  function automatic longint group_block(int lane);
+    for (int i = 0; i < LANES; i++)
+      if (i != lane && member[i] && client_valid[2*i] && !slipped[i] && stream[i].has(next_n[i]))
+        return stream[i].at(next_n[i]).g;
+    return -1;
+  endfunction
+
+  // A block of slot f that follows block 2 of frame f, read with a good CRC, carries the client learned from it
+  function automatic void check_learned_tag(int j, int out_cycle, longint g, logic [15:0] seen, logic [15:0] learned,
+                                            logic [15:0] previous);
+    longint frame_start;
+    int     lane;
+    if (learned == previous)
+      return;
+    learned_blocks++;
+    if (seen == learned)
+      return;
+    lane = j / 2;
+    if (late_tags_join[lane] != joins[lane]) begin
+      late_tags_join[lane] = joins[lane];
+      late_tags[lane] = 0;
+    end
+    late_tags[lane]++;
+    frame_start = g / (8 * spacing) * (8 * spacing);
+    if (late_tags[lane] <= 2)
+      fail($sformatf("client lane %0d: far-end block %0d (slot %0d) left in cycle %0d with client %h, %0d blocks after block 2 of frame %0d was read with a good CRC: every block of slot %0d after it carries the learned client %h",
+                     j, g, client_slot[8*j +: 8], out_cycle, seen, g - frame_start - 2 * spacing,
+                     g / (8 * spacing) % FRAMES_PER_MF, (g - frame_start - 2 * spacing - 1) % SLOTS, learned));
+  endfunction
+
+  // A read never reaches an entry that was not written: no block leaves before the 13 cycles of the write
+  // side, the credit loop and the read side, and no block comes from an earlier run of the write side
+  function automatic void report_early_read(int lane, int out_cycle, sent_t first, sent_t second);
+    unwritten_reads++;
+    if (unwritten_reads <= 8)
+      fail($sformatf("lane %0d: far-end blocks %0d and %0d left client_block in cycle %0d, %0d cycles after the word that completes their entry was at pcs_data in cycle %0d, where the write side, the credit loop and the read side take 13: the entry was read before it was written",
+                     lane, first.g, second.g, out_cycle, out_cycle - second.cycle, second.cycle));
+  endfunction
+
+  function automatic void report_unwritten(int lane, int out_cycle, logic [65:0] block0, logic [65:0] block1,
+                                           longint expected_g);
+    longint carried;
+    carried = stream[lane].carried_g(block0, expected_g);
+    if (carried < 0 && stream[lane].carried_g(block1, expected_g + 1) >= 0)
+      carried = stream[lane].carried_g(block1, expected_g + 1) - 1;
+    unwritten_reads++;
+    if (unwritten_reads <= 8)
+      fail($sformatf("lane %0d: delivered far-end block %0d in cycle %0d where block %0d is next, so it read an entry that was not written in this run of its write side",
+                     lane, carried, out_cycle, expected_g));
   endfunction
 
   // {CR, C} as the write side voted them on the last good frame before the joined multiframe start
@@ -1283,6 +1374,9 @@ module fgx_top_tb;
     end
     join_fault[lane] = 0;
     start = stream[lane].at(found);
+    join_g[lane] = start.g;
+    join_group_g[lane] = group_block(lane);
+    first_tag_error[lane] = "";
     if (!start.mf_start)
       fail($sformatf("lane %0d joined at transmitter block %0d, not a multiframe start", lane, start.g));
     if (running && !at_boundary)
@@ -1605,6 +1699,64 @@ module fgx_top_tb;
       fail($sformatf("write of %h to %h: response %b, expected OKAY", data, addr, resp));
   endtask
 
+  // The slave writes the register one axi_clk cycle after the edge at which it has taken both AW and W
+  // (AXI4-Lite transfers), two core edges on. An axi_clk edge a is core edge 2a - 1.
+  localparam int REGISTER_WRITE_DELAY = 2;
+  int register_write_lead = -1;
+
+  function automatic int register_write_edge();
+    return 2 * write_accept_edge - 1 + REGISTER_WRITE_DELAY;
+  endfunction
+
+  // Writes so that the register write falls on the target core edge, or on the next axi_clk edge when the
+  // target is not one, and returns the edge it fell on. A target below 0 writes at once, and the first
+  // write learns the lead from its first axi_clk edge.
+  task automatic write_reg_on_edge(input logic [15:0] addr, input logic [31:0] data, input int target,
+                                   output int written);
+    int first_edge;
+    @(cycle_done);
+    if (target >= 0) begin
+      if (register_write_lead < 0)
+        fail("bench: a timed register write before the lead was learned");
+      if (core_edges > target - register_write_lead - 1)
+        fail($sformatf("bench: the register write for edge %0d is issued too late", target));
+      while (core_edges < target - register_write_lead - 1)
+        @(cycle_done);
+    end
+    first_edge = core_edges + 1 + core_edges % 2;
+    write_reg(addr, data);
+    written = register_write_edge();
+    if (register_write_lead < 0)
+      register_write_lead = written - first_edge;
+    else if (written != first_edge + register_write_lead)
+      fail($sformatf("bench: register write on edge %0d, %0d edges after the first AXI edge %0d, expected %0d",
+                     written, written - first_edge, first_edge, register_write_lead));
+  endtask
+
+  // Reads so that the AR handshake falls on the target core edge, or on the next axi_clk edge, and returns the
+  // edge it fell on. The read returns the register as it stood in the cycle before that edge.
+  int register_read_lead = -1;
+
+  task automatic read_reg_on_edge(input logic [15:0] addr, input int target, output logic [31:0] data,
+                                  output int taken);
+    int first_edge;
+    @(cycle_done);
+    if (target >= 0 && register_read_lead >= 0) begin
+      if (core_edges > target - register_read_lead - 1)
+        fail($sformatf("bench: the register read for edge %0d is issued too late", target));
+      while (core_edges < target - register_read_lead - 1)
+        @(cycle_done);
+    end
+    first_edge = core_edges + 1 + core_edges % 2;
+    read_reg(addr, data);
+    taken = 2 * read_accept_edge - 1;
+    if (register_read_lead < 0)
+      register_read_lead = taken - first_edge;
+    else if (taken != first_edge + register_read_lead)
+      fail($sformatf("bench: register read taken on edge %0d, %0d edges after the first AXI edge %0d, expected %0d",
+                     taken, taken - first_edge, first_edge, register_read_lead));
+  endtask
+
   task automatic read_reg(input logic [15:0] addr, output logic [31:0] data);
     logic [1:0] resp;
     axi_read(addr, data, resp);
@@ -1893,6 +2045,9 @@ module fgx_top_tb;
       tag_errors[i] = 0;
       lane_blocks[i] = 0;
       delivered_cycle[i].delete();
+      join_g[i] = -1;
+      join_group_g[i] = -1;
+      first_tag_error[i] = "";
     end
   endtask
 
@@ -2202,6 +2357,45 @@ module fgx_top_tb;
     for (int i = 0; i < LANES; i++)
       if (waiting[i])
         fail($sformatf("%s: lane %0d did not join within %0d boundaries", what, i, boundaries));
+  endtask
+
+  // Far-end position of a block, as frame of its multiframe and block of its frame
+  function automatic string far_position(longint g);
+    return $sformatf("far-end block %0d (frame %0d, block %0d)", g, (g / (8 * spacing)) % FRAMES_PER_MF, g % (8 * spacing));
+  endfunction
+
+  // A join must start the lane at a multiframe start of its far end, on the block that the other members
+  // deliver in the same cycle
+  function automatic void judge_join(int lane, string what);
+    if (join_g[lane] % (8 * spacing * FRAMES_PER_MF) != 0)
+      fail($sformatf("%s: lane %0d joined in cycle %0d at %s, not at a multiframe start", what, lane,
+                     join_cycle[lane], far_position(join_g[lane])));
+    if (join_group_g[lane] >= 0 && join_group_g[lane] != join_g[lane])
+      fail($sformatf("%s: lane %0d delivered %s in cycle %0d while the other members delivered far-end block %0d, so the lanes are not aligned",
+                     what, lane, far_position(join_g[lane]), join_cycle[lane], join_group_g[lane]));
+    else if (join_g[lane] % (8 * spacing * FRAMES_PER_MF) == 0)
+      note($sformatf("%s: lane %0d joined in cycle %0d at %s", what, lane, join_cycle[lane], far_position(join_g[lane])));
+  endfunction
+
+  // Waits for each lane's next join after its mark, within the timeout, and judges it. A lane may pass its
+  // first multiframe start after lock and start at the next one, so the timeout is generous.
+  task automatic check_joins_aligned(input logic [7:0] lanes, input int marks [LANES], input int timeout,
+                                     input string what);
+    logic [7:0] waiting;
+    int         start;
+    waiting = lanes;
+    start = core_edges;
+    while (waiting != 0 && core_edges - start <= timeout) begin
+      @(cycle_done);
+      for (int i = 0; i < LANES; i++)
+        if (waiting[i] && joins[i] != marks[i]) begin
+          judge_join(i, what);
+          waiting[i] = 0;
+        end
+    end
+    for (int i = 0; i < LANES; i++)
+      if (waiting[i])
+        fail($sformatf("%s: lane %0d did not join within %0d cycles", what, i, timeout));
   endtask
 
   // Eight lanes at full rate, skews across the tolerated range, half of them starting in block 1; traffic
@@ -3052,6 +3246,180 @@ module fgx_top_tb;
     check_group_events("pause while the only member lost its signal");
   endtask
 
+  // Lock after a loss of signal of whole frames. Lane 2's words return 5,208 blocks on (a multiframe less
+  // one frame) and lane 5's 5,544 blocks on (a multiframe and one frame), so that every frame start falls
+  // where it fell before. Both drain and leave, and each may rejoin only at the group's multiframe start.
+  task automatic run_lock_los_rejoin();
+    int skew [LANES];
+    int marks [LANES];
+    watchdog_cycles = 30000;
+    build_bench(1);
+    skew = '{4, 9, 0, 14, 7, 2, 0, 30};
+    far.load_calendar(0, 8'hFF, 16'h0E00);
+    bring_up(skew, 8'hFF, 8'hFF);
+    wait_members(8'hFF, 3 * words_per_mf(), "group start");
+
+    // Silence in mid-multiframe. The reads wait for the leaves and not for entries, and a rejoin may come
+    // after a pause, so the run takes no latency.
+    wait_reads_before_boundary(words_per_mf() / 2);
+    measure_latency = 0;
+    for (int i = 0; i < LANES; i++)
+      marks[i] = joins[i];
+    leave_cause[2] = "los";
+    stream[2].on = 0;
+    wait_cycles(200);
+    leave_cause[5] = "los";
+    stream[5].on = 0;
+    wait_cycles(2604 - 200);
+    stream[2].on = 1;
+    note($sformatf("lane 2's words return at %s", far_position(stream[2].g_next)));
+    wait_cycles(2772 - 2604 + 200);
+    stream[5].on = 1;
+    note($sformatf("lane 5's words return at %s", far_position(stream[5].g_next)));
+    if (member[2] || member[5])
+      fail("lanes 2 and 5 did not drain and leave after losing their signal");
+
+    check_joins_aligned(8'h24, marks, 4 * words_per_mf(), "rejoin after loss of signal");
+    wait_cycles(words_per_mf() + 300);
+    for (int i = 0; i < LANES; i++)
+      check_lane_status(i, 1, 1);
+    check_group_status(8'h00);
+  endtask
+
+  // One OMF bit error on lane 2 before multiframe lock, in frame 11 from 0 to 1 (A) or in frame 31 from 1 to 0
+  // (B), each failing the frame's CRC. Lanes 0 to 3 start in frame 2 and get frame lock in frame 3. Whenever
+  // the lanes start, each must start at a multiframe start, aligned with the others. Lane 2 is the latest,
+  // so that it can still join if it starts a multiframe after a group that started on an expiring marker.
+  task automatic run_lock_omf_error(input bit in_frame_31);
+    int     skew [LANES];
+    int     marks [LANES];
+    longint error_frame;
+    watchdog_cycles = 24000;
+    build_bench(1);
+    skew = '{6, 3, 11, 0, 0, 0, 0, 0};
+    far.load_calendar(0, 8'h0F, 16'h0F00);
+
+    // Lane 2 may start a multiframe after the others, with the group started on an expiring marker, so the
+    // run takes no latency
+    measure_latency = 0;
+    bring_up(skew, 8'h00, 8'h0F);
+    wait_cycles(100);
+    start_streams(skew, 8'h0F, 2);
+    error_frame = (stream[2].next_frame() / FRAMES_PER_MF) * FRAMES_PER_MF + (in_frame_31 ? 31 : 11);
+    stream[2].block_flip[error_frame * 8] = 66'(1) << 9;
+    note($sformatf("lane 2's OMF bit flipped at %s", far_position(first_g_of_frame(error_frame))));
+    for (int i = 0; i < LANES; i++)
+      marks[i] = joins[i];
+
+    check_joins_aligned(8'h0F, marks, 4 * words_per_mf(), "start after an OMF bit error");
+    wait_members(8'h0F, words_per_mf() + 600, "lanes 0 to 3 after an OMF bit error");
+    wait_cycles(words_per_mf() / 2);
+    for (int i = 0; i < 4; i++)
+      check_lane_status(i, 1, 1);
+    expect_reg(addr_lane_event(2), 32'h1, 32'h1, "CRC error of lane 2's frame with the OMF bit error");
+  endtask
+
+  // Lane 5 leaves and is enabled again, keeping its locks. Just after its frame-31 marker its PCS slips by 52
+  // blocks with pcs_valid high, so that a data block with bit 9 at 0 sits where the locator expects the
+  // frame-0 marker. Lane 5 may join only at a real multiframe start.
+  task automatic run_lock_missing_marker();
+    int          skew [LANES];
+    int          marks [LANES];
+    longint      mf;
+    longint      marker_g;
+    longint      expected_g;
+    longint      expected_n;
+    logic [65:0] block;
+    bit          mf_start;
+    watchdog_cycles = 30000;
+    build_bench(1);
+    skew = '{4, 9, 0, 0, 0, 7, 0, 0};
+    far.load_calendar(0, 8'h27, 16'h1000);
+    bring_up(skew, 8'h27, 8'h27);
+    wait_members(8'h27, 3 * words_per_mf(), "group start");
+    wait_cycles(50);
+    leave_cause[5] = "disable";
+    set_lane_en(8'h07);
+    wait_members(8'h07, words_per_mf() + 600, "lane 5 removed");
+
+    // Bit 9 of the block 52 blocks past a multiframe start comes from its far-end position, and it is 0 in
+    // multiframes 0 and 1 of every four, whatever the block's type. The enable therefore waits until lane 5
+    // has passed the multiframe start ahead of such a multiframe.
+    mf = stream[5].g_next / (256 * spacing) + 1;
+    while (mf % 4 >= 2)
+      mf++;
+    wait_sent(5, (mf - 1) * 256 * spacing + 8);
+    measure_latency = 0;
+    for (int i = 0; i < LANES; i++)
+      marks[i] = joins[i];
+    set_lane_en(8'h27);
+
+    // Slip after the word with the frame-31 marker
+    marker_g = first_g_of_frame(mf * FRAMES_PER_MF - 1);
+    wait_sent(5, marker_g);
+    expected_n = stream[5].n_next - (stream[5].g_next - marker_g) + 8 * spacing;
+    expected_g = marker_g + 8 * spacing + 52;
+    stream[5].g_next += 52;
+    block = stream[5].block_at(expected_g, expected_n, mf_start);
+    note($sformatf("lane 5 slips by 52 blocks after its frame-31 marker at %s; %s sits where frame 0 starts: %h",
+                   far_position(marker_g), far_position(expected_g), block));
+    if (block[9] || (block[65:64] == 2'b10 && block[7:0] == 8'h4B))
+      fail($sformatf("bench: the block at the expected frame start is %h, not a data block with bit 9 at 0", block));
+
+    check_joins_aligned(8'h20, marks, 4 * words_per_mf(), "join after a missing multiframe marker");
+    wait_cycles(words_per_mf() / 2);
+    for (int i = 0; i < 3; i++)
+      check_lane_status(i, 1, 1);
+    check_lane_status(5, 1, 1);
+  endtask
+
+  // The far end is on calendar B with C = CR = 1 in every frame, and every lane's words start in frame 31, so
+  // that frame 31's marker is each lane's search candidate and the frame-0 marker gives frame lock. Whenever
+  // the lanes start, each must use calendar B, the C of the last good frame before its joined multiframe
+  // start.
+  task automatic run_lock_calendar_at_start();
+    int          skew [LANES];
+    int          marks [LANES];
+    logic [31:0] data;
+    watchdog_cycles = 24000;
+    build_bench(1);
+    skew = '{20, 37, 54, 71, 88, 105, 122, 139};
+    far.load_calendar(1, 8'hFF, 16'h1E00);
+    far.load_calendar(0, 8'hFF, 16'h0900);
+    far.c = 1;
+    far.cr = 1;
+
+    // The lanes may start a multiframe later and not all together, so the run takes no latency
+    measure_latency = 0;
+    bring_up(skew, 8'h00, 8'hFF);
+    wait_cycles(100);
+    start_streams(skew, 8'hFF, -1);
+    for (int i = 0; i < LANES; i++)
+      marks[i] = joins[i];
+
+    check_joins_aligned(8'hFF, marks, 4 * words_per_mf(), "start of lanes locked at a multiframe start");
+    wait_cycles(40);
+    if (cal_in_use != 1'b1)
+      fail("cal_in_use is 0 (calendar A) after the group started, while the far end sends C = 1 in every frame");
+    for (int i = 0; i < LANES; i++) begin
+      read_reg(addr_lane_status(i), data);
+      if (!data[6])
+        fail($sformatf("LANE_STATUS[%0d] = %h: lane %0d joined in cycle %0d at %s with calendar A in use, while the far end sends C = 1 in every frame, so a join must take calendar B",
+                       i, data, i, join_cycle[i], far_position(join_g[i])));
+    end
+
+    // Tags of the first multiframe after the joins
+    wait_cycles(words_per_mf());
+    for (int i = 0; i < LANES; i++)
+      if (first_tag_error[i] != "")
+        fail($sformatf("lane %0d, which joined in cycle %0d at %s: %s, the far end's calendar B",
+                       i, join_cycle[i], far_position(join_g[i]), first_tag_error[i]));
+    for (int i = 0; i < LANES; i++)
+      check_lane_status(i, 1, 1);
+    check_group_status(8'h00);
+    check_group_events("calendar B taken at the start");
+  endtask
+
   // Group start: eight lanes at full rate, spread over the skew tolerance, must start together. Lane 2 is
   // first and lane 1 at the tolerance (the depth less 45 entries), and lanes 0, 4, 5 and 6 have their
   // multiframe start in block 1.
@@ -3278,6 +3646,306 @@ module fgx_top_tb;
     check_group_status(8'h00);
   endtask
 
+  // Lane 3, the latest of four, has its multiframe start in block 1. It is removed at the boundary read that
+  // follows its multiframe-start entry, the group empties, and a quarter of a multiframe later all four
+  // lanes are enabled again. Lane 3's write side restarts one word before its new multiframe-start entry is
+  // reported, and three words on its PCS pauses for ten cycles. The start must wait for that aln_mf, and no
+  // read may reach an entry that the current run of the write side has not written.
+  task automatic run_join_stale_marker();
+    int     skew [LANES];
+    longint mf_blocks;
+    longint restart_g;
+    watchdog_cycles = 24000;
+    build_bench(1);
+    skew = '{4, 10, 0, 31, 0, 0, 0, 0};
+    far.load_calendar(0, 8'h0F, 16'h1100);
+    watch_unwritten = 1;
+    bring_up(skew, 8'h0F, 8'h0F);
+    wait_members(8'h0F, 3 * words_per_mf(), "group start");
+    wait_cycles(300);
+
+    // Lane 3 leaves at the boundary read just after its multiframe-start entry
+    leave_cause[3] = "disable";
+    set_lane_en(8'h07);
+    wait_members(8'h07, words_per_mf() + 600, "lane 3 removed");
+    wait_cycles(100);
+
+    // The group empties
+    for (int i = 0; i < 3; i++)
+      leave_cause[i] = "disable";
+    set_lane_en(8'h00);
+    wait_members(8'h00, words_per_mf() + 600, "group emptied");
+    wait_cycles(words_per_mf() / 4);
+
+    // Enabled again, lane 3 restarts at its next multiframe start, in block 1 of its word
+    mf_blocks = 256 * spacing;
+    restart_g = (stream[3].g_next / mf_blocks + 1) * mf_blocks;
+    if (restart_g - stream[3].g_next < 200)
+      restart_g += mf_blocks;
+    arm_group_start(8'h0F, 8'h0F, 8'h00);
+    set_lane_en(8'h0F);
+    wait_sent(3, restart_g + 6);
+    stream[3].pause_words = 10;
+    await_group_start(3 * words_per_mf());
+    if (first_joins[3] && (marker_cycle[3] < 0 || first_read_cycle < marker_cycle[3] + 2))
+      fail($sformatf("the group's first read in cycle %0d joined lane 3, whose write side reported the multiframe start of its current run (far-end block %0d) with aln_mf %s, while a join follows an aln_mf by 2 cycles at the least: a marker of an earlier run started the group",
+                     first_read_cycle, restart_g, (marker_cycle[3] < 0) ? "not yet" : $sformatf("in cycle %0d", marker_cycle[3])));
+    wait_members(8'h0F, 3 * words_per_mf(), "group start after the restart");
+    wait_cycles(600);
+    check_group_members(8'h0F, "restart with lane 3 in block 1");
+  endtask
+
+  // A member lane has a CRC error in every other frame, and a W1C write of its CRC-error bit is swept over
+  // eight alignments around the edge at which an error sets the bit. Lanes 0 and 1 send the words of block 2
+  // a cycle apart, so that at each alignment one of them can have the register write on an axi_clk edge.
+  task automatic run_event_clear_edge();
+    int     skew [LANES];
+    longint first_frame;
+    int     written;
+    int     delay;
+    int     met;
+    watchdog_cycles = 12000;
+    build_bench(1);
+    skew = '{0, 2, 0, 0, 0, 0, 0, 0};
+    far.load_calendar(0, 8'h03, 16'h1200);
+    bring_up(skew, 8'h03, 8'h03);
+    wait_members(8'h03, 3 * words_per_mf(), "group start");
+    wait_cycles(50);
+
+    // Bit 20 of block 1 fails the CRC of every other frame
+    first_frame = frame_ahead(2);
+    for (int f = 0; f < 64; f += 2)
+      for (int i = 0; i < 2; i++)
+        stream[i].block_flip[(first_frame + f) * 8 + 1] = 66'(1) << 20;
+    learn_event_delay(first_frame, delay);
+    write_reg_on_edge(addr_lane_event(0), 32'h0, -1, written);
+    met = 0;
+    for (int offset = -4; offset < 4; offset++)
+      clear_at_event(offset, first_frame, delay, met);
+    if (met == 0)
+      fail("bench: no register write fell on the edge of an event");
+  endtask
+
+  // Next bad frame of the lane whose block 2 is sent at least the given number of cycles ahead, and the cycle
+  // in which the word that completes block 2 is at the top's pcs_data
+  function automatic int bad_frame_word(input int lane, input longint first_frame, input int ahead,
+                                        output longint frame_index, output longint block2_g);
+    frame_index = first_frame;
+    forever begin
+      block2_g = first_g_of_frame(frame_index) + 2 * spacing;
+      if (block2_g >= stream[lane].g_next + 2 * ahead)
+        return core_edges + int'((block2_g - stream[lane].g_next) / 2);
+      frame_index += 2;
+    end
+  endfunction
+
+  // The interface gives no latency from a CRC error to its event bit, so we find it with reads taken over
+  // eight edges after the word, each after a clear: the bit is set on the edge the word's cycle plus delay.
+  task automatic learn_event_delay(input longint first_frame, output int delay);
+    longint      frame_index;
+    longint      block2_g;
+    int          word_cycle;
+    int          taken;
+    int          lowest;
+    int          highest;
+    logic [31:0] data;
+    lowest = 0;
+    highest = 1000;
+    read_reg_on_edge(addr_lane_event(0), -1, data, taken);
+    for (int k = 0; k < 8; k++) begin
+      // The clear follows the event of the lane's previous bad frame, two frames (168 cycles) earlier
+      @(cycle_done);
+      word_cycle = bad_frame_word(k % 2, first_frame, 60, frame_index, block2_g);
+      while (core_edges < word_cycle - 148)
+        @(cycle_done);
+      write_reg(addr_lane_event(k % 2), 32'h1);
+      read_reg_on_edge(addr_lane_event(k % 2), word_cycle + 3 + k, data, taken);
+      if (data[0])
+        highest = min_of(highest, taken - 1 - word_cycle);
+      else
+        lowest = max_of(lowest, taken - word_cycle);
+    end
+    delay = lowest;
+    if (lowest != highest)
+      fail($sformatf("bench: a CRC error sets its event bit %0d to %0d edges after its word, not at one edge",
+                     lowest, highest));
+    note($sformatf("a CRC error sets its event bit on the edge %0d cycles after the word that completes block 2 is at pcs_data",
+                   delay));
+    wait_cycles(20);
+  endtask
+
+  // We take the next bad frame of the lane whose event edge plus the offset is an axi_clk edge, write 1 to
+  // bit 0 on that edge and read the bit once both have passed
+  task automatic clear_at_event(input int offset, input longint first_frame, input int delay, inout int met);
+    longint      frame_index;
+    longint      block2_g;
+    int          lane;
+    int          word_cycle;
+    int          event_edge;
+    int          written;
+    int          sent_cycle;
+    logic [31:0] data;
+
+    @(cycle_done);
+    lane = -1;
+    for (int i = 0; i < 2 && lane < 0; i++) begin
+      word_cycle = bad_frame_word(i, first_frame, register_write_lead + 8, frame_index, block2_g);
+      event_edge = word_cycle + delay;
+      if ((event_edge + offset) % 2 == 1)
+        lane = i;
+    end
+
+    write_reg_on_edge(addr_lane_event(lane), 32'h1, event_edge + offset, written);
+    sent_cycle = stream[lane].cycle_of(block2_g);
+    if (sent_cycle != word_cycle)
+      fail($sformatf("bench: lane %0d sent far-end block %0d in cycle %0d, expected %0d", lane, block2_g, sent_cycle,
+                     word_cycle));
+    while (core_edges <= max_of(event_edge, written) + 4)
+      @(cycle_done);
+    read_reg(addr_lane_event(lane), data);
+    note($sformatf("lane %0d: CRC error of frame %0d on edge %0d, W1C register write on edge %0d, bit 0 reads %0d",
+                   lane, frame_index % FRAMES_PER_MF, event_edge, written, data[0]));
+    if (event_edge >= written && !data[0])
+      fail($sformatf("LANE_EVENT[%0d] bit 0 reads 0 after a W1C register write on edge %0d: the CRC error of frame %0d (block 2 is far-end block %0d) set it on edge %0d, at or after the write, and a clear never loses an event",
+                     lane, written, frame_index % FRAMES_PER_MF, block2_g, event_edge));
+    if (event_edge < written && data[0])
+      fail($sformatf("LANE_EVENT[%0d] bit 0 reads 1 after a W1C register write on edge %0d, later than the CRC error of frame %0d (far-end block %0d) on edge %0d",
+                     lane, written, frame_index % FRAMES_PER_MF, block2_g, event_edge));
+    if (event_edge == written)
+      met++;
+  endtask
+
+  // Lanes 0 to 2 run, and lanes 5 and 6 lead them by about 65 entries and take turns at being added. In each
+  // turn the LANE_EN write that disables the added lane again is timed against the aligner's decision of the
+  // boundary read that joins it, over six alignments. Either the disable wins and the lane does not join, or
+  // the lane joins, keeps writing and leaves at the next boundary.
+  task automatic run_join_disable_race();
+    int skew [LANES];
+    int offsets [6];
+    int written;
+    int joined_lane;
+    watchdog_cycles = 30000;
+    build_bench(1);
+    skew = '{120, 124, 130, 0, 0, 0, 4, 0};
+    far.load_calendar(0, 8'h67, 16'h1300);
+    bring_up(skew, 8'h67, 8'h07);
+    wait_members(8'h07, 3 * words_per_mf(), "group start");
+    wait_cycles(50);
+    write_reg_on_edge(ADDR_LANE_EN, 32'h07, -1, written);
+    offsets = '{-2, -1, 0, 1, 2, 3};
+    joined_lane = -1;
+    foreach (offsets[t])
+      disable_at_join((t % 2 == 0) ? 5 : 6, offsets[t], joined_lane);
+    wait_boundary(boundary_count + 1);
+    wait_cycles(20);
+    check_left(joined_lane);
+  endtask
+
+  task automatic check_left(inout int lane);
+    if (lane >= 0 && member[lane])
+      fail($sformatf("lane %0d joined while its LANE_EN bit was being cleared and did not leave at the next boundary read",
+                     lane));
+    lane = -1;
+  endtask
+
+  // The decision of the boundary read is 7 cycles before its blocks leave client_block (capture to release 1,
+  // release to data 5, client stage 1). The offset is the register write's edge less the decision cycle.
+  task automatic disable_at_join(input int lane, input int offset, inout int joined_lane);
+    int          mark;
+    int          decision;
+    int          written;
+    int          boundary;
+    int          unread_before;
+    int          unread_after;
+    bit          stopped;
+    bit          drained;
+    logic [31:0] data;
+
+    // Enabled after the previous boundary, the lane writes its multiframe start ahead of the next one
+    set_lane_en(8'h07 | (8'(1) << lane));
+    wait_reads_before_boundary(400);
+
+    // Register writes fall on odd core edges, so a word's pause on every lane moves the decision by a cycle
+    if ((core_edges + 400 - 7 + offset) % 2 == 0)
+      for (int i = 0; i < LANES; i++)
+        if (stream[i].on)
+          delay_lane(i, 1);
+    wait_reads_before_boundary(150);
+    decision = core_edges + 150 - 7;
+    boundary = boundary_count + 1;
+    mark = joins[lane];
+    write_reg_on_edge(ADDR_LANE_EN, 32'h07, decision + offset, written);
+    lane_en_model = 8'h07;
+    lane_en_change_cycle = core_edges;
+
+    wait_boundary(boundary);
+    if (boundary_cycle - 7 != decision)
+      fail($sformatf("bench: the boundary read was decided in cycle %0d, expected %0d", boundary_cycle - 7, decision));
+    check_left(joined_lane);
+    if (joins[lane] != mark) begin
+      joined_lane = lane;
+      leave_cause[lane] = "disable";
+      note($sformatf("lane %0d: LANE_EN bit cleared on edge %0d, %0d cycles after the decision of the boundary read in cycle %0d: joined",
+                     lane, written, written - decision, decision));
+    end else
+      note($sformatf("lane %0d: LANE_EN bit cleared on edge %0d, %0d cycles after the decision of the boundary read in cycle %0d: not joined",
+                     lane, written, written - decision, decision));
+
+    // A member keeps writing until it leaves
+    stopped = 0;
+    drained = 0;
+    while (core_edges - boundary_cycle < 250) begin
+      unread_before = unread_blocks(lane) / 2;
+      read_reg(addr_lane_status(lane), data);
+      unread_after = unread_blocks(lane) / 2;
+      if (data[9] && !data[7] && !stopped) begin
+        fail($sformatf("lane %0d: LANE_STATUS = %h reads member 1 and write on 0, %0d cycles after the boundary read decided in cycle %0d with its LANE_EN bit cleared on edge %0d: a member keeps writing until it leaves",
+                       lane, data, core_edges - decision, decision, written));
+        stopped = 1;
+      end
+      if (data[9] && member[lane] && int'(data[24:16]) < min_of(unread_before, unread_after) - 10 && !drained) begin
+        fail($sformatf("lane %0d: fill %0d while %0d entries were sent and not delivered, %0d cycles after it joined at the boundary read decided in cycle %0d: the member's writes stopped",
+                       lane, data[24:16], min_of(unread_before, unread_after), core_edges - decision, decision));
+        drained = 1;
+      end
+    end
+  endtask
+
+  // Eight lanes start together on calendar A, and lane 7 is later removed and added again. After each join
+  // every block of slot f that follows block 2 of frame f, read with a good CRC, carries the learned client.
+  task automatic run_tag_after_learn();
+    int skew [LANES];
+    int mark;
+    int first_boundary;
+    watchdog_cycles = 20000;
+    build_bench(1);
+    group_start_skews(skew);
+    far.load_calendar(0, 8'hFF, 16'h1400);
+    tags_exact = 1;
+    start_from_idle(skew, 8'hFF);
+    arm_group_start(8'hFF, 8'hFF, 8'h00);
+    set_lane_en(8'hFF);
+    await_group_start(words_per_mf() + 1000);
+    wait_members(8'hFF, 2 * words_per_mf() + 600, "eight lanes");
+    wait_boundary(1);
+    wait_cycles(50);
+
+    // Lane 7 leaves and joins again like an added PHY
+    leave_cause[7] = "disable";
+    set_lane_en(8'h7F);
+    wait_members(8'h7F, words_per_mf() + 600, "lane 7 removed");
+    mark = joins[7];
+    first_boundary = boundary_count + 1;
+    set_lane_en(8'hFF);
+    check_join(7, mark, first_boundary, first_boundary + 1, "lane 7 added again");
+    wait_boundary(join_boundary[7] + 1);
+    wait_cycles(50);
+    note($sformatf("%0d blocks judged within eight blocks of a calendar write", learned_blocks));
+    if (learned_blocks == 0)
+      fail("no block followed a calendar write within eight blocks, so the learned tags were not judged");
+    check_group_members(8'hFF, "tags after learning");
+  endtask
+
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("depth=%d", depth));
@@ -3300,6 +3968,15 @@ module fgx_top_tb;
       "resets":         run_resets();
       "axi":            run_axi();
       "protocol":       run_protocol();
+      "lock_los_rejoin":        run_lock_los_rejoin();
+      "lock_omf_error_a":       run_lock_omf_error(0);
+      "lock_omf_error_b":       run_lock_omf_error(1);
+      "lock_missing_marker":    run_lock_missing_marker();
+      "lock_calendar_at_start": run_lock_calendar_at_start();
+      "join_stale_marker": run_join_stale_marker();
+      "event_clear_edge": run_event_clear_edge();
+      "join_disable_race": run_join_disable_race();
+      "tag_after_learn": run_tag_after_learn();
       default:
         if (test_name.substr(0, 5) == "group_") begin
           run_prefix = {test_name, ": "};
