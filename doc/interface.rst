@@ -30,24 +30,24 @@ positions below are the ones this design uses.
    :header-rows: 1
 
    * - Block in frame
-     - Sync header
+     - Sync header [65:64]
      - Fields
    * - 0 (frame start)
-     - ``10``
+     - ``2'b10`` (bit 65 is 1)
      - [7:0] = 0x4B, [8] C, [9] OMF, [10] RPF, [31:12] group number,
        [35:32] = 0x5, [63:36] = 0
    * - 1
-     - ``01``
+     - ``2'b01``
      - [7:0] PHY number, [8] C, [63:16] PHY map
    * - 2
-     - ``01``
+     - ``2'b01``
      - [8] C, [9] CR, [10] CA, [31:16] calendar A client of slot f,
        [47:32] calendar B client of slot f, [63:48] CRC-16
    * - 3 to 7
-     - ``01``
+     - ``2'b01``
      - management channel, not interpreted
 
-The marker is a block with sync header ``10``, payload [7:0] = 0x4B and
+The marker is a block with sync header ``2'b10``, payload [7:0] = 0x4B and
 payload [35:32] = 0x5. Only block 0 of a frame carries it. OMF is 0 in frames
 0 to 15 of a multiframe and 1 in frames 16 to 31. The multiframe starts with
 the frame start block whose OMF is 0 after a frame whose OMF was 1.
@@ -331,6 +331,8 @@ The overhead locator searches for the marker in both blocks of each valid
 word. A change of ``cfg_oh_spacing`` drops frame and multiframe lock and
 restarts the search, so a lane that searched at the reset spacing locks
 at the new one without delay. A marker found S x 8 blocks after a previous marker gives frame lock.
+While it waits those 8 x S blocks for the confirming marker, the locator
+ignores other markers, and when no marker comes there it searches again.
 With frame lock, the frame start is expected every 8 x S blocks, and three
 misses in a row lose frame lock. With frame lock, the multiframe start gives
 multiframe lock, and two frames in a row whose OMF differs from the expected
@@ -383,7 +385,8 @@ learned once after a join and never changes under traffic. The calendar not
 in use is not written while ``cfg_cal_arm`` is 1. At a switch the written
 bits of the calendar that goes out of use are cleared, and so are those of
 the calendar not in use when the voted CR changes, so that a request is
-acknowledged only on a calendar received in full after it was made.
+acknowledged only on a calendar received in full after it was made. The
+frame whose CR changes the vote also counts its own entry as received.
 ``sts_cal_rx`` is 1 when every written bit of the calendar not in use is
 set. C and CR are the
 majority of the three C copies and the CR bit of the last frame read with a
@@ -430,21 +433,25 @@ At each boundary read:
 An enabled lane that is not a member, not refused, and has multiframe lock,
 no loss of signal and ``sts_wr_on`` but no valid marker is late. The
 aligner then stops before the boundary read and waits for its marker, and
-joins it with the boundary read. It gives up, resumes without that lane and
-marks it refused (``ADD_REFUSED``) in any of these cases:
+joins it with the boundary read. Every lane that is late in any cycle of a
+pause is waited for, including one whose marker expires during the pause.
+The aligner gives up, resumes without a late lane and marks it refused
+(``ADD_REFUSED``) in any of these cases:
 
 * the late lane loses multiframe lock or signal;
 * a member's credit count reaches ``DESKEW_DEPTH - 8``, checked in the
-  first paused cycle too, so a member already at that count means no pause;
-* the late lane has reported ``DESKEW_DEPTH - 8`` entries since the pause
-  started without an ``aln_mf`` (it was early, not late, and its marker
-  expired).
+  first paused cycle too, so a member already at that count means no pause
+  (a late lane whose marker arrives in the cycle in which that count is
+  reached joins);
+* the late lane has reported ``DESKEW_DEPTH - 8`` entries since it was
+  first waited for without an ``aln_mf`` (it was early, not late, and its
+  marker expired).
 
-A refused lane stays refused until the next write to ``LANE_EN``, which
-clears every refusal, so software retries a lane by writing its bit at 1
-again. A join against a lane disable in the same boundary: the disable
-wins, and the lane does not join. A group whose last member leaves stops,
-and starts again by the start rule.
+A refused lane stays refused until the next write to ``LANE_EN`` whose
+byte 0 strobe is 1, which clears every refusal, so software retries a lane
+by writing its bit at 1 again. A join against a lane disable in the same
+boundary: the disable wins, and the lane does not join. A group whose last
+member leaves stops, and starts again by the start rule.
 
 A/B switch sequencer
 --------------------
@@ -481,9 +488,10 @@ lane at the next group multiframe boundary.
 Registers
 ---------
 
-Every register is 32 bits at a word-aligned byte address. Unlisted bits read
-0 and ignore writes. An access to an unmapped address returns SLVERR, and a
-read of one returns 0. Byte strobes apply to RW registers.
+Every register is 32 bits at a word-aligned byte address, and address bits
+[1:0] are ignored. Unlisted bits read 0 and ignore writes. An access to an
+unmapped address returns SLVERR, and a read of one returns 0. Byte strobes
+apply to RW registers, and W1C registers ignore them.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +515,10 @@ read of one returns 0. Byte strobes apply to RW registers.
      - ``OH_SPACING``
      - RW
      - 1023
-     - [9:0] N; a write of 0 stores 1. The core takes a new value only
-       while no lane is enabled and the group has no member, so a change or
-       an AXI reset under traffic takes effect after the group has emptied.
+     - [9:0] N; a write that would leave N at 0 stores 1. The core takes a
+       new value only while no lane is enabled and the group has no member,
+       so a change or an AXI reset under traffic takes effect after the
+       group has emptied.
    * - 0x000C
      - ``GROUP_STATUS``
      - RO
@@ -535,7 +544,8 @@ read of one returns 0. Byte strobes apply to RW registers.
      - W1C
      - 0
      - [0] CRC error, [1] overflow, [2] lock lost (frame or multiframe),
-       [3] loss of signal
+       [3] loss of signal. Overflow, lock lost and loss of signal are set
+       when the condition begins.
 
 Event bits are set in the core clock domain and are never lost. A clear and
 a new event in the same cycle leave the bit set. Status and event registers

@@ -232,16 +232,18 @@ reaches a count of ``DESKEW_DEPTH - 9`` (311) and would expire next, the
 group starts with the lanes that have a valid marker. The others are then
 added like added PHYs. A lane with signal that never reaches a multiframe
 start (one that cannot find frame lock, say) holds every start that long.
-The earliest lane then runs with about 316 entries in its buffer (311 and
-the 5 in the loop), which ``test=skew_limit`` reads as 316, and keeps that
-fill until the next start. The stall margin of *Skew tolerance* is then
-spent, and a member that goes silent overflows that lane. Take lane 0 leading lane 3 by 315
-entries. Lane 0's marker reaches 311 before lane 3's marker arrives, so the
-group starts with lane 0 alone. At the next boundary lane 3 is late, but lane
-0's credits already stand at the limit, so the aligner does not pause and
-refuses lane 3 at once (``ADD_REFUSED``). A dead PHY or a lane beyond the
-skew tolerance therefore never holds the group back, and the refusal names
-the lane (row M7).
+The earliest lane then holds ``DESKEW_DEPTH - 5`` entries (315 at 320),
+because its count of 311 includes the marker's own entry, which the join
+reads, and the loop adds 5. At full rate it gains one more for each cycle
+of a later pause. The stall margin of *Skew tolerance* is then spent, and a
+member that goes silent overflows that lane. Take lane 0 leading lane 3 by
+315 entries. Lane 0's marker reaches 311 before lane 3's marker arrives, so
+the group starts with lane 0 alone. At the next boundary lane 3 is late.
+Lane 0's credits stand one below the limit, so the aligner pauses for one
+cycle, after which they reach it and lane 3 is refused (``ADD_REFUSED``).
+Lane 0 then holds 316 entries. A dead PHY or a lane beyond the skew
+tolerance therefore never holds the group back, and the refusal names the
+lane (row M7).
 
 Join of an added PHY
 ~~~~~~~~~~~~~~~~~~~~
@@ -270,8 +272,9 @@ four ways:
   overflow that member, so the aligner resumes without the added lane and
   refuses it. The count is checked in the first paused cycle too, so a member
   already at the limit means no pause at all.
-* The added lane reports ``DESKEW_DEPTH - 8`` entries after the pause started
-  without an ``aln_mf``. It was early, not late, and its marker had expired.
+* The added lane reports ``DESKEW_DEPTH - 8`` entries after it was first
+  waited for without an ``aln_mf``. It was early, not late, and its marker
+  had expired.
   Without this exit a pause during which every member stops writing would
   last a whole multiframe, and the lane would join the wrong multiframe
   (row M8).
@@ -1147,17 +1150,20 @@ Lane ports
 ~~~~~~~~~~
 
 Every lane port is registered next to its pin, so each top segment gets
-nearly a full cycle. After an input pin the lane keeps 139 ps for a port
-buffer, a short wire, the register's setup and the 27 ps of uncertainty.
-Before an output pin it keeps 200 ps for the register's clock to output and
-its inverter, a port buffer into 10 fF, and the uncertainty. So the lane's
-SDC gives every functional input an outside delay of 770 ps and every output
+nearly a full cycle. After an input pin the lane keeps 159 ps for a port
+buffer, a short wire, the register's setup, the 27 ps of uncertainty and the
+5% OCV between the port register and the mean clock arrival. Before an
+output pin it keeps 200 ps for the register's clock to output and its
+inverter, a port buffer into 10 fF, and the uncertainty. So the lane's SDC
+gives every functional input an outside delay of 750 ps and every output
 709 ps, from the mean clock arrival at its registers, and the top's path to
 or from a lane pin has that much, well above the 515 ps that the longest
-route needs. ``scan_en``, ``test_mode`` and the scan ports serve only the
-10 ns shift and get 227 ps outside the lane.
+route needs. The functional inputs also get a minimum input delay of 20 ps,
+because the top launches every lane input from a register. ``scan_en``,
+``test_mode`` and the scan ports serve only the 10 ns shift and get 227 ps
+outside the lane.
 
-Hold is closed in the lane with 5 ps of extra margin, because flat timing
+Hold is closed in the lane with 6 ps of extra margin, because flat timing
 reads hold inside a hard macro a few picoseconds worse than the macro's own
 run. The lane's timing views are written one corner to a session, from an SDC
 without a driving cell on the ports, so that the top sees the clock to output

@@ -261,10 +261,11 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   routed again by the patch's session changed it was not traced.
 - A start that waits for a lane with signal that never reaches a
   multiframe start, or one beyond the tolerance, ends at the earliest
-  marker's expiry, and that lane then runs about 316 entries deep until the
-  next start (`test=skew_limit` reads 316 of 320). The stall margin is then
-  spent, and a member that goes silent overflows it (Itzehoe-FGX
-  specification, Group start).
+  marker's expiry, and that lane then holds 315 of its 320 entries, at full
+  rate one more for each cycle of a later pause (316 after the one-cycle
+  pause in which a late lane is refused, as in `test=skew_limit`). The
+  stall margin is then spent, and a member that goes silent overflows it
+  (Itzehoe-FGX specification, Group start).
 - `scripts/start_patch.py` finds the nets of the old wait term by
   simulation on random register values, and `make check-patch` compares the
   patched netlist with the new RTL's the same way; only sign-off's
