@@ -8,6 +8,8 @@ S6 from the second plan review. Rows M1 to M9 are the counterexamples of the
 two Rumur protocol models, ``cal_switch.m`` and ``align_loop.m``. Rows F1 to
 F14 were found while the specification was written and revised, the last
 four when the deskew depth was set to 320 and the protocol rules changed.
+Rows D1 to D8 were found by directed simulation of the top at its ports,
+at depths 320 and 192, after release 1.1.
 
 A high fault loses, corrupts or stalls client data, a medium one misses a
 target or a budget, and a low one makes a document wrong or leaves an
@@ -479,3 +481,93 @@ says so, to *Itzehoe-FGX specification*.
        block is mis-tagged.
      - open, the interface's wording
      - ``cal_switch.m`` (the far end's assumption)
+   * - D1
+     - high
+     - Lane 2's ``pcs_valid`` is low for 2,604 cycles and its stream returns
+       5,208 blocks on (a multiframe less a frame). Loss of signal kept frame
+       and multiframe lock, every frame start then fell where the count
+       expected it, and the count was a frame off. Two OMF mismatches in a
+       row never come at that offset, so the lane rejoined 84 entries out of
+       step and learned its calendar from the wrong frames.
+     - Loss of signal drops both locks. A good frame whose OMF differs from
+       the count drops multiframe lock.
+     - fixed in the interface and the locator RTL (release 1.2)
+     - ``make check-directed`` (``lock_los_rejoin``), which failed on
+       release 1.1's RTL
+   * - D2
+     - high
+     - Before multiframe lock, one bit error turns frame 11's OMF into 1, or
+       frame 31's into 0. Frame 12, or frame 31, is then taken as the
+       multiframe start, although both frames fail their CRC, the second
+       only after its start.
+     - Multiframe lock comes only from two good frames in a row, OMF 1 then
+       OMF 0, taken at the second frame's CRC check, and the first
+       multiframe start is the next one.
+     - fixed in the interface and the locator RTL (release 1.2)
+     - ``make check-directed`` (``lock_omf_error_a``, ``lock_omf_error_b``),
+       which failed on release 1.1's RTL
+   * - D3
+     - high
+     - A lane waits for its next multiframe start when its PCS slips 52
+       blocks just after the frame-31 marker. The locator raised the
+       multiframe start at the counted frame-0 position, on a data block,
+       and the lane joined 52 blocks off.
+     - A multiframe start needs the marker at that position.
+     - fixed in the interface and the locator RTL (release 1.2)
+     - ``make check-directed`` (``lock_missing_marker``), which failed on
+       release 1.1's RTL
+   * - D4
+     - high
+     - Every lane's stream starts in frame 31 with the far end on calendar
+       B. The frame-0 marker gave frame lock and the multiframe start at
+       once, no frame had passed a CRC check, and the join took the vote's
+       reset value, calendar A.
+     - As D2: the marker that gives frame lock never gives multiframe lock,
+       and every vote recorded with a start comes from a good frame of the
+       current lock.
+     - fixed in the interface and the locator RTL (release 1.2)
+     - ``make check-directed`` (``lock_calendar_at_start``), which failed on
+       release 1.1's RTL
+   * - D5
+     - high
+     - Lane 3 leaves just after reporting its multiframe-start entry, the
+       group empties and restarts, and lane 3's write side restarts in block
+       1. The aligner took the marker of the earlier run as valid when
+       ``sts_wr_on`` rose, started the group, and after a ten-cycle PCS pause
+       read entries that lane 3 had not written.
+     - The aligner drops a lane's marker while its ``sts_wr_on`` is 0.
+     - fixed in the interface and the aligner RTL (release 1.2)
+     - ``make check-directed`` (``join_stale_marker``), which failed on
+       release 1.1's RTL
+   * - D6
+     - low
+     - A W1C write of ``LANE_EVENT`` whose register write falls on the core
+       edge at which a CRC error sets the bit. The clear acted one edge
+       later and lost the event.
+     - A clear spares the bits set at the register write's edge.
+     - fixed in the interface and the status RTL (release 1.2)
+     - ``make check-directed`` (``event_clear_edge``), which failed on
+       release 1.1's RTL
+   * - D7
+     - high
+     - A ``LANE_EN`` write that disables lane 5 lands one cycle after the
+       aligner decided to join it. The lane, not yet a member, stopped its
+       write side on the disable, became a member with no writes, and
+       drained and left in mid-multiframe.
+     - A lane that is not a member stops on a disable only once the enable
+       has been low for two cycles with no join at its input, so it joins,
+       keeps writing and leaves at the next boundary.
+     - fixed in the interface and the lane RTL (release 1.2)
+     - ``make check-directed`` (``join_disable_race``), which failed on
+       release 1.1's RTL
+   * - D8
+     - high
+     - After any join, the first blocks of slots 0 to 4 after block 2 of
+       their frame left with client 0xFFFF, because the tagger wrote a good
+       frame's entry two cycles after its CRC check.
+     - The CRC term is formed in the read-register cycle and the entry is
+       written in block 2's tag cycle. The slot 0 block beside block 2
+       takes the new entry in that cycle.
+     - fixed in the interface and the tagger RTL (release 1.2)
+     - ``make check-directed`` (``tag_after_learn``), which failed on
+       release 1.1's RTL

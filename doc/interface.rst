@@ -334,12 +334,26 @@ at the new one without delay. A marker found S x 8 blocks after a previous marke
 While it waits those 8 x S blocks for the confirming marker, the locator
 ignores other markers, and when no marker comes there it searches again.
 With frame lock, the frame start is expected every 8 x S blocks, and three
-misses in a row lose frame lock. With frame lock, the multiframe start gives
-multiframe lock, and two frames in a row whose OMF differs from the expected
-value lose it. ``sts_los`` rises after 32 cycles without a valid word and
-falls with the next valid word. After the last valid word at the lane's
-``pcs_data`` port, ``sts_los`` rises and ``sts_wr_on`` falls at the lane
-port within 37 cycles.
+misses in a row lose frame lock. ``sts_los`` rises after 32 cycles without a
+valid word and falls with the next valid word. Loss of signal drops frame
+and multiframe lock, because the block count stops while no word comes.
+After the last valid word at the lane's ``pcs_data`` port, ``sts_los`` rises
+and ``sts_wr_on`` falls at the lane port within 37 cycles.
+
+A good frame is one whose frame start carried the marker and whose CRC
+passed, both under frame lock. Multiframe lock is taken at the CRC check of
+a good frame with OMF 0 that follows a good frame with OMF 1, and that frame
+is frame 0. The frame whose marker gives frame lock can be the first of the
+two but never the second, since the frame before it was not checked, so the
+marker that gives frame lock never gives multiframe lock. Multiframe lock is
+lost with frame lock, on two frames in a row whose OMF differs from the
+expected value, or on one good frame whose OMF differs. In the two-in-a-row
+check a frame whose frame start was missed may count either way, and it is
+never a good frame. With multiframe lock, a multiframe start is a frame
+start with the marker at the position of frame 0, and a missed marker there
+is no multiframe start. The frame 0 at which multiframe lock is taken is not
+a multiframe start, because its own CRC is known only after its start, so
+the first multiframe start comes one multiframe later.
 
 The write side starts at a multiframe start when the lane is enabled, has
 multiframe lock, has no loss of signal and is not a member. If the
@@ -355,7 +369,12 @@ the lane is a member (overflow). The last entry written is reported, and
 ``sts_wr_on`` falls no earlier than the last ``aln_wr``. It restarts only at
 a multiframe start after the lane has left, so every member delivers an
 unbroken run of blocks. ``cfg_lane_en`` stops a lane that is not a member,
-and a member keeps writing until it leaves.
+and a member keeps writing until it leaves. A lane that is not a member
+stops on a disable once ``cfg_lane_en`` has been 0 at its input register
+for two cycles with no join command there, since a join that the aligner
+decided on the enable before the disable takes three cycles to make the
+lane a member. Such a lane joins, keeps writing and leaves at the next
+boundary read like any disabled member.
 
 While a lane is a member, ``aln_fill`` counts written entries not yet read.
 Overflow is declared before the write that would overwrite an unread entry,
@@ -392,6 +411,12 @@ set. C and CR are the
 majority of the three C copies and the CR bit of the last frame read with a
 good CRC.
 
+A good frame's entries and vote are written at the end of the tag cycle of
+its block 2. Block 2 is always block 0 of its entry, and the data block
+beside it (position 1, slot 0) takes slot 0's new entry in that cycle, so
+every data block of slot f after block 2 of frame f carries the learned
+client number.
+
 The write side votes C in the same way on every frame with a good CRC and
 records the last vote before each multiframe start together with the entry
 of that start. At a join the calendar in use is that recorded vote. At each
@@ -405,7 +430,10 @@ The aligner keeps a credit count per lane. For a member it is the entries
 reported less the entries read. For a lane that is not a member it is the
 entries reported since and including its latest ``aln_mf``, and that marker
 is valid while the count is below ``DESKEW_DEPTH - 8`` and the lane's
-``sts_wr_on`` is 1. An expired marker is never joined.
+``sts_wr_on`` has stayed 1 since that ``aln_mf``. A marker belongs to the run
+of the write side that reported it, and it is dropped in the cycle in which
+the aligner captures ``sts_wr_on`` at 0, so a restarted write side has no
+valid marker before its new ``aln_mf``. An expired marker is never joined.
 
 In each cycle the aligner reads all members when every member either has a
 credit or has ``sts_wr_on`` at 0. A member whose ``sts_wr_on`` is 0 and
@@ -548,7 +576,10 @@ apply to RW registers, and W1C registers ignore them.
        when the condition begins.
 
 Event bits are set in the core clock domain and are never lost. A clear and
-a new event in the same cycle leave the bit set. Status and event registers
+a new event in the same cycle leave the bit set. The cycle of a clear is the
+register write's cycle, so an event that sets its bit at the core edge on
+which the register is written, or in the core cycle after it, leaves the bit
+set. Status and event registers
 read their core-side values, which are the core's reset values during a core
 reset.
 

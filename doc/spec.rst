@@ -121,6 +121,21 @@ records the last vote before each multiframe start together with the entry of
 that start. A join takes its calendar from this record, as explained under
 Calendar and the A/B switch below.
 
+The locks follow the rules of *Write side* in the interface. Multiframe lock
+is taken only from the OMF of good frames, because one bit error must not
+move a lane's multiframe start. Take a lane that searches from frame 2. If
+a line error turns frame 11's OMF into 1, frame 12 looks like frame 0; if it
+turns frame 31's OMF into 0, frame 31 does. Both frames fail their CRC, so
+neither gives lock. The start frame's own CRC is known only two overhead
+blocks after its start, so the frame at which lock is taken cannot start the
+write side, and the first start comes a multiframe later. By then every
+vote belongs to the current lock, since lock needs two good frames in a row.
+The loss rule of two OMF mismatches in a row cannot see a count that is
+exactly one frame off, because such a count disagrees with the OMF only at
+frames 16 and 0. A good frame whose OMF differs from the count therefore
+drops multiframe lock at once. Loss of signal drops both locks, since the
+count stood still while blocks went by.
+
 Credit loop
 ~~~~~~~~~~~
 
@@ -178,11 +193,12 @@ Cycle 0 is the cycle in which ``aln_read`` is at the lane's port.
        the macro columns
    * - 3
      - read register
-     - block positions, slot numbers, calendar switch at a multiframe start
+     - block positions, slot numbers, calendar switch at a multiframe start,
+       CRC term of an overhead block
    * - 4
-     - tag register
-     - calendar A or B lookup (20:1 of 16 bits, for each block), CRC and C
-       vote of the overhead
+     - tag register, CRC term register
+     - calendar A or B lookup (20:1 of 16 bits, for each block), CRC check
+       and C vote of the overhead, calendar entry write
    * - 5
      - ``cli_*`` port registers
      - client stage register at the top in the next cycle
@@ -202,9 +218,13 @@ The rules are those of *Group aligner*. Here we explain how they play out.
 For a member, the credit count is the entries reported less the entries read.
 For a lane that is not a member, the aligner counts the entries reported since
 and including its latest ``aln_mf``, and that marker is valid while the count
-is below ``DESKEW_DEPTH - 8`` (312) and the lane's ``sts_wr_on`` is 1. An
-expired marker is never joined, because its entry may already have been
-overwritten.
+is below ``DESKEW_DEPTH - 8`` (312) and the lane's ``sts_wr_on`` has stayed
+1 since that ``aln_mf``. An expired marker is never joined, because its entry
+may already have been overwritten. A marker from an earlier run of the write
+side is dropped when ``sts_wr_on`` falls. Without that, a lane whose write
+side restarts in block 1 raises ``sts_wr_on`` one word before its new
+``aln_mf``, and the old marker would start the group on entries that the new
+run has not written.
 
 Group start
 ~~~~~~~~~~~
@@ -299,7 +319,10 @@ aligner sends it a leave command (``aln_join`` 1 with ``aln_read`` 0) in the
 cycle in which the others read the boundary entry, so its last delivered
 block is the last one before the boundary and the other lanes see no gap. A
 join and a disable of the same lane at the same boundary resolve in favour of
-the disable. Until it leaves, a disabled member still counts as a member, and
+the disable. A disable that lands one or two cycles after the aligner decided
+a join reaches the lane before the join does, and the lane keeps writing
+until the join makes it a member, then leaves at the next boundary read.
+Until it leaves, a disabled member still counts as a member, and
 the sequencer's condition, which looks only at enabled lanes, can ignore it
 because it leaves before any switch can land.
 
@@ -313,8 +336,8 @@ is 0. In the cycle in which its credits are spent, it leaves. So all of its
 buffered blocks are delivered in order, and it writes nothing after it has
 lost lock. The lane rejoins only through a new join, like an added PHY, since
 its write side restarts only at a multiframe start after it has left. Relock
-takes at least two overhead frames, far longer than the loop, so a relocked
-lane never reports a newer multiframe start inside the join pipeline.
+takes more than a multiframe, far longer than the loop, so a relocked lane
+never reports a newer multiframe start inside the join pipeline.
 
 On an overflow, the write that would overwrite an unread entry and all later
 writes are dropped. The lane delivers the unbroken run of entries that it
@@ -1205,11 +1228,12 @@ interface states cycles. It covers the locator with its CRC-16, the
 write-side realignment, the credits, joins, pauses, drains and refusals, the
 tagging and the calendar handshake, and it holds a generator of FlexE-like
 lane streams. The rules that the protocol models corrected can be switched
-back one by one, so a case can be compared under both. Its twelve pytest
-cases (lock, CRC errors, realignment, a skewed three-lane group, a calendar
-switch, PHY adds with and without a pause, a C change without CA and the two
-latencies) run in about 2 s in ``make test-model``, which is part of CI. The
-depth is a parameter of the model.
+back one by one, so a case can be compared under both. Its 24 pytest
+cases (lock and its loss on OMF errors, missed markers and loss of signal,
+CRC errors, realignment, a skewed three-lane group, a calendar switch, the
+calendar learned after block 2, PHY adds with and without a pause, a C change
+without CA and the two latencies) run in about 10 s in ``make test-model``,
+which is part of CI. The depth is a parameter of the model.
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -238,89 +238,94 @@ class Locator:
 
     def __init__(self, spacing: int) -> None:
         self.period = 20 * spacing + 1
+        self.count = 0
+        self.crc_errors = 0
+        self.restart()
+
+    def restart(self) -> None:
         self.frame_lock = False
         self.mf_lock = False
-        self.count = 0
         self.last_marker: int | None = None
         self.misses = 0
-        self.omf_errors = 0
-        self.expected_omf: int | None = None
+        self.frame = 0
+        self.omf_mismatch = False
+        self.good_omf: int | None = None
         self.frame_payloads: list[int] = []
         self.voted_c: int | None = None
-        self.crc_errors = 0
-        self.expected_omf_frame = 0
 
     def step(self, block: int) -> tuple[bool, bool]:
-        """Returns (overhead block at position 0 of the frame, multiframe start)."""
+        """Returns (frame start with the marker, multiframe start)."""
         index = self.count
         self.count += 1
         frame_period = FRAME_BLOCKS * self.period
-        mf_start = False
-        frame_start = False
-        if not self.frame_lock:
-            if is_marker(block):
-                if self.last_marker is not None and index - self.last_marker == frame_period:
-                    self.frame_lock = True
-                    self.misses = 0
-                    frame_start = True
-                self.last_marker = index
-            return self._overhead(block, index, frame_start), False
+        marker = is_marker(block)
 
+        # search
+        if not self.frame_lock:
+            confirmed = marker and self.last_marker is not None and index - self.last_marker == frame_period
+            if marker:
+                self.last_marker = index
+            if confirmed:
+                self.frame_lock = True
+                self.misses = 0
+                self._frame_start(block, True)
+            return confirmed, False
+
+        # frame start
         offset = (index - self.last_marker) % frame_period
         if offset == 0:
-            if is_marker(block):
-                self.misses = 0
-                frame_start = True
-            else:
-                self.misses += 1
-                if self.misses >= 3:
-                    self._lose_frame_lock()
-                    return False, False
             self.last_marker = index
-            omf = (payload_of(block) >> 9) & 1 if frame_start else None
-            if frame_start:
-                if self.mf_lock:
-                    self.expected_omf_frame = (self.expected_omf_frame + 1) % MULTIFRAME_FRAMES
-                    expected = 1 if self.expected_omf_frame >= 16 else 0
-                    if omf != expected:
-                        self.omf_errors += 1
-                        if self.omf_errors >= 2:
-                            self.mf_lock = False
-                    else:
-                        self.omf_errors = 0
-                    mf_start = self.mf_lock and self.expected_omf_frame == 0
-                elif omf == 0 and self.expected_omf == 1:
-                    self.mf_lock = True
-                    self.expected_omf_frame = 0
-                    self.omf_errors = 0
-                    mf_start = True
-                self.expected_omf = omf
-        self._overhead(block, index, frame_start)
-        return frame_start, mf_start
+            self.misses = 0 if marker else self.misses + 1
+            if self.misses == 3:
+                self.restart()
+                return False, False
+            return marker, self._frame_start(block, marker)
 
-    def _lose_frame_lock(self) -> None:
-        self.frame_lock = False
-        self.mf_lock = False
-        self.expected_omf = None
-        self.last_marker = None
-        self.frame_payloads = []
-
-    def _overhead(self, block: int, index: int, frame_start: bool) -> bool:
-        if self.last_marker is None or not self.frame_lock:
-            return frame_start
-        offset = (index - self.last_marker) % (FRAME_BLOCKS * self.period)
-        if frame_start:
-            self.frame_payloads = [payload_of(block)]
-        elif offset in (self.period, 2 * self.period) and self.frame_payloads:
+        # overhead blocks 1 and 2
+        if offset in (self.period, 2 * self.period) and self.frame_payloads:
             self.frame_payloads.append(payload_of(block))
-            if len(self.frame_payloads) == 3:
-                p0, p1, p2 = self.frame_payloads
-                if overhead_crc(p0, p1, p2) == p2 >> 48:
-                    self.voted_c = majority((p0 >> 8) & 1, (p1 >> 8) & 1, (p2 >> 8) & 1)
-                else:
-                    self.crc_errors += 1
-                self.frame_payloads = []
-        return frame_start
+            if offset == 2 * self.period:
+                self._frame_check()
+        return False, False
+
+    def _expected_omf(self) -> int:
+        return 1 if self.frame >= MULTIFRAME_FRAMES // 2 else 0
+
+    def _frame_start(self, block: int, marker: bool) -> bool:
+        self.frame_payloads = [payload_of(block)] if marker else []
+        if not marker:
+            self.good_omf = None
+        if not self.mf_lock:
+            return False
+        self.frame = (self.frame + 1) % MULTIFRAME_FRAMES
+
+        # A frame whose marker was missed counts as a match, since it carries no OMF.
+        omf = (payload_of(block) >> 9) & 1
+        mismatch = marker and omf != self._expected_omf()
+        if mismatch and self.omf_mismatch:
+            self.mf_lock = False
+            return False
+        self.omf_mismatch = mismatch
+        return marker and self.frame == 0
+
+    def _frame_check(self) -> None:
+        p0, p1, p2 = self.frame_payloads
+        self.frame_payloads = []
+        if overhead_crc(p0, p1, p2) != p2 >> 48:
+            self.crc_errors += 1
+            self.good_omf = None
+            return
+        self.voted_c = majority((p0 >> 8) & 1, (p1 >> 8) & 1, (p2 >> 8) & 1)
+        omf = (p0 >> 9) & 1
+        if self.mf_lock and omf != self._expected_omf():
+            self.mf_lock = False
+
+        # The OMF edge between two good frames marks frame 0, whose start has passed.
+        if not self.mf_lock and self.good_omf == 1 and omf == 0:
+            self.mf_lock = True
+            self.frame = 0
+            self.omf_mismatch = False
+        self.good_omf = omf
 
 
 class Tagger:
@@ -339,15 +344,13 @@ class Tagger:
         self.frame_payloads: list[int] = []
         self.crc_errors = 0
         self.fresh = False
+        self.learning: int | None = None
 
-    def join(self, mf_block: int, write_side_c: int | None) -> None:
+    def join(self, mf_block: int, write_side_c: int) -> None:
         self.position = 0
         self.calendars = [[UNASSIGNED] * SLOTS, [UNASSIGNED] * SLOTS]
         c_copy = (payload_of(mf_block) >> 8) & 1
-        if self.rules.join_c_from_write_side and write_side_c is not None:
-            self.in_use = write_side_c
-        else:
-            self.in_use = c_copy
+        self.in_use = write_side_c if self.rules.join_c_from_write_side else c_copy
         self.rx_c = self.in_use
         self.rx_cr = self.in_use
         self.written = [[False] * SLOTS, [False] * SLOTS]
@@ -357,7 +360,19 @@ class Tagger:
     def cal_rx(self) -> bool:
         return all(self.written[1 - self.in_use])
 
-    def tag(self, block: int, arm: bool) -> tuple[int, int, bool]:
+    def tag_entry(self, entry: Entry, arm: bool) -> list[tuple[int, int, bool]]:
+        """Tags of the two blocks of an entry read in one cycle."""
+        # A frame is learned in the cycle of its block 2, which is always block 0
+        # of its entry, and the slot 0 block beside it already takes the new entry.
+        tags = []
+        for block in (entry.block0, entry.block1):
+            tags.append(self.tag(block))
+            if self.learning is not None:
+                self._frame_done(self.learning, arm)
+                self.learning = None
+        return tags
+
+    def tag(self, block: int) -> tuple[int, int, bool]:
         """Returns (slot, client, switched) for the next block read."""
         period_index = self.position // self.period
         offset = self.position % self.period
@@ -377,7 +392,7 @@ class Tagger:
             elif in_frame in (1, 2) and len(self.frame_payloads) == in_frame:
                 self.frame_payloads.append(payload_of(block))
                 if in_frame == 2:
-                    self._frame_done(frame, arm)
+                    self.learning = frame
             return OVERHEAD_SLOT, UNASSIGNED, switched
         slot = (offset - 1) % SLOTS
         client = self.calendars[self.in_use][slot]
@@ -440,8 +455,9 @@ class Lane:
             self.los = False
         else:
             self.idle_cycles += 1
-            if self.idle_cycles >= LOS_CYCLES:
+            if self.idle_cycles == LOS_CYCLES:
                 self.los = True
+                self.locator.restart()
         written = [False, False]
         if not valid:
             if self.los and self.wr_on:
@@ -527,7 +543,7 @@ class Lane:
         entry = self.buffer[self.read_pointer]
         self.read_pointer = (self.read_pointer + 1) % self.depth
         self.fill -= 1
-        tags = [self.tagger.tag(entry.block0, arm), self.tagger.tag(entry.block1, arm)]
+        tags = self.tagger.tag_entry(entry, arm)
         return entry, tags
 
 

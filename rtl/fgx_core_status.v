@@ -3,7 +3,9 @@
 // status wires end in a capture register there and only the selected word
 // crosses to the register file. An event is a pulse or an edge of the
 // captured status. A W1C clear lasts a whole axi_clk cycle, so it is applied
-// in its first core cycle only, and a new event in that cycle wins.
+// in its first core cycle only. It spares a bit set at the edge of the
+// register write and in its own cycle, since those events are not older than
+// the write.
 
 module fgx_core_status (
     input  wire        core_clk,
@@ -111,15 +113,24 @@ module fgx_core_status (
     // Sticky flags, set wins over clear
     reg  [31:0] lane_events;
     reg  [2:0]  group_events;
+    reg  [31:0] lane_events_set_before;
+    reg  [2:0]  group_events_set_before;
     wire [2:0]  group_event_set = {add_refused, c_disagree, c_unacked};
+    wire [31:0] lane_events_cleared = lane_event_clear & ~lane_events_set_before & {32{clear_apply}};
+    wire [2:0]  group_events_cleared = group_event_clear & ~group_events_set_before & {3{clear_apply}};
+
+    always @(posedge core_clk) begin
+        lane_events_set_before <= lane_event_set;
+        group_events_set_before <= group_event_set;
+    end
 
     always @(posedge core_clk) begin
         if (flag_reset) begin
             lane_events <= 32'd0;
             group_events <= 3'd0;
         end else begin
-            lane_events <= lane_event_set | (lane_events & ~(lane_event_clear & {32{clear_apply}}));
-            group_events <= group_event_set | (group_events & ~(group_event_clear & {3{clear_apply}}));
+            lane_events <= lane_event_set | (lane_events & ~lane_events_cleared);
+            group_events <= group_event_set | (group_events & ~group_events_cleared);
         end
     end
 

@@ -132,7 +132,19 @@ module fgx_deskew_buffer #(
     wire [65:0] block0 = located_data[65:0];
     wire [65:0] block1 = located_data[131:66];
 
-    wire write_stop = !located_frame_lock || !located_mf_lock || located_los || (!member && !lane_enable);
+    // A join reaches the member flag three cycles after the aligner decided
+    // it on the enable that it captured at the same edge as our input
+    // register. A disable that lands in between must not stop the new
+    // member, so a lane that is not a member stops only once the enable was
+    // also low in the cycle before and no join is arriving.
+    reg enable_before;
+
+    always @(posedge clock) begin
+        enable_before <= lane_enable;
+    end
+
+    wire disabled = !member && !joining && !lane_enable && !enable_before;
+    wire write_stop = !located_frame_lock || !located_mf_lock || located_los || disabled;
     wire start = !write_on && located_valid && (located_mf_start != 2'b00) && located_mf_lock && !located_los && lane_enable && !member;
     wire start_in_block1 = start && !located_mf_start[0];
     wire realigned = write_on && write_realign;

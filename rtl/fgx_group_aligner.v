@@ -78,7 +78,8 @@ module fgx_group_aligner (
 
     // Per-lane state: a member's credits, or a marker count, which a late
     // lane that the group waits for reuses to count its entries from the
-    // first paused cycle on.
+    // first paused cycle on. A marker belongs to the run of the write side
+    // that reported it, so it is dropped while the write side is off.
     reg [71:0] counts;
     reg [7:0]  beyond;
     reg [7:0]  has_marker;
@@ -207,7 +208,7 @@ module fgx_group_aligner (
         end else begin
             counts <= counts_next;
             beyond <= beyond_next;
-            has_marker <= (has_marker | marked) & ~members_next & ~refuse & ~first_wait;
+            has_marker <= (has_marker | marked) & write_on & ~members_next & ~refuse & ~first_wait;
             if (!running || members_next == 8'd0) begin
                 waited <= 8'd0;
             end else if (evaluate) begin

@@ -2,11 +2,11 @@
 
 // Overhead locator of one lane. It searches both blocks of every valid word
 // for the frame marker, confirms it eight overhead periods later and from
-// then on counts blocks to the next expected overhead block. With frame lock
-// the OMF edge gives multiframe lock, and the CRC-16 of every frame is
-// accumulated one overhead block a cycle and checked at block 2. Every frame
-// with a good CRC updates the vote of C and the CR bit that the write side
-// records with each multiframe start.
+// then on counts blocks to the next expected overhead block. The CRC-16 of
+// every frame is accumulated one overhead block a cycle and checked at block
+// 2, and every good frame updates the vote of C and CR that the write side
+// records with each multiframe start. Multiframe lock comes from the OMF of
+// two good frames in a row, and loss of signal drops both locks.
 
 module fgx_oh_locator (
     input  wire         clock,
@@ -65,7 +65,6 @@ module fgx_oh_locator (
     reg  [4:0]  frame_number;
     reg  [1:0]  missed_starts;
     reg         omf_mismatch;
-    reg         previous_omf;
 
     wire searching = !frame_lock && !candidate;
     wire overhead_in_block0 = (blocks_to_overhead == 15'd0);
@@ -76,27 +75,72 @@ module fgx_oh_locator (
     wire frame_start = word_valid && overhead_here && (block_in_frame == 3'd0);
     wire [4:0] frame_following = frame_number + 5'd1;
 
+    // Loss of signal is declared in every idle cycle from the timeout on. The
+    // block count stops while no word comes, so the position is unknown
+    // afterwards and both locks go.
+    reg [4:0] idle_cycles;
+
+    wire los_declared = !word_valid && (idle_cycles == LOS_LAST[4:0]);
+
     // frame lock
     wire lock_confirmed = frame_start && candidate && overhead_marker;
     wire lock_lost = frame_start && frame_lock && !overhead_marker && (missed_starts == 2'd2);
-    wire frame_lock_next = (frame_lock && !lock_lost) || lock_confirmed;
+    wire frame_lock_next = ((frame_lock && !lock_lost) || lock_confirmed) && !los_declared;
     wire locked_start = frame_start && frame_lock_next;
 
-    // multiframe lock
-    wire omf_unexpected = (overhead_omf != frame_following[4]);
-    wire mf_acquire = locked_start && !mf_lock && overhead_marker && previous_omf && !overhead_omf;
-    wire mf_drop = lock_lost || (locked_start && mf_lock && omf_unexpected && omf_mismatch);
-    wire mf_lock_next = (mf_lock && !mf_drop) || mf_acquire;
-    wire mf_start = mf_acquire || (locked_start && mf_lock && !mf_drop && (frame_number == 5'd31));
+    // The result of the CRC check at block 2, further below
+    wire crc_good;
+
+    // Each frame start records its marker and OMF, and the frame's CRC check
+    // marks it good. A frame whose marker was missed never counts as good.
+    reg frame_marker;
+    reg frame_omf;
+    reg frame_good;
+    reg previous_good_omf;
 
     always @(posedge clock) begin
-        if (!reset_n || search_restart) begin
+        if (searching) begin
+            frame_marker <= 1'b0;
+            frame_good <= 1'b0;
+            previous_good_omf <= 1'b0;
+        end else if (frame_start) begin
+            frame_marker <= overhead_marker;
+            frame_omf <= overhead_omf;
+            frame_good <= 1'b0;
+            previous_good_omf <= frame_good && frame_marker && frame_omf;
+        end else if (crc_good) begin
+            frame_good <= 1'b1;
+        end
+    end
+
+    // Multiframe lock is taken at the CRC check of a good frame with OMF 0
+    // after a good frame with OMF 1, which makes the current frame frame 0.
+    // The start frame's own CRC is known only after its start, so the write
+    // side starts at the next multiframe start. Lock is lost on two OMF
+    // mismatches in a row, or on one in a frame with a good CRC, which also
+    // shows a count that is a whole frame off.
+    wire omf_unexpected = (overhead_omf != frame_following[4]);
+    wire good_omf_unexpected = (frame_omf != frame_number[4]);
+    wire mf_acquire = crc_good && frame_lock && !mf_lock && previous_good_omf && frame_marker && !frame_omf;
+    wire mf_drop = !frame_lock_next || (locked_start && mf_lock && omf_unexpected && omf_mismatch)
+                   || (crc_good && mf_lock && frame_marker && good_omf_unexpected);
+    wire mf_lock_next = (mf_lock && !mf_drop) || mf_acquire;
+    wire mf_start = locked_start && mf_lock && !mf_drop && overhead_marker && (frame_number == 5'd31);
+
+    always @(posedge clock) begin
+        if (!reset_n || search_restart || los_declared) begin
             frame_lock <= 1'b0;
             candidate <= 1'b0;
-            mf_lock <= 1'b0;
         end else if (word_valid) begin
             frame_lock <= frame_lock_next;
             candidate <= searching ? (marker0 || marker1) : (candidate && !frame_start);
+        end
+    end
+
+    always @(posedge clock) begin
+        if (!reset_n || search_restart) begin
+            mf_lock <= 1'b0;
+        end else begin
             mf_lock <= mf_lock_next;
         end
     end
@@ -123,28 +167,19 @@ module fgx_oh_locator (
         end
     end
 
-    // A missed marker clears the remembered OMF, so that no OMF edge is seen
-    // across a frame whose marker was not found.
-    always @(posedge clock) begin
-        if (word_valid && searching) begin
-            previous_omf <= marker0 ? omf0 : omf1;
-        end else if (frame_start) begin
-            previous_omf <= overhead_marker && overhead_omf;
-        end
-    end
-
     // frame start bookkeeping
     always @(posedge clock) begin
         if (frame_start) begin
             missed_starts <= (overhead_marker || candidate) ? 2'd0 : missed_starts + 2'd1;
-            frame_number <= mf_acquire ? 5'd0 : frame_following;
+            frame_number <= frame_following;
             omf_mismatch <= mf_lock && omf_unexpected;
+        end else if (mf_acquire) begin
+            frame_number <= 5'd0;
         end
     end
 
     // loss of signal
-    reg [4:0] idle_cycles;
-    reg       los;
+    reg los;
 
     always @(posedge clock) begin
         if (!reset_n || word_valid) begin
@@ -157,7 +192,7 @@ module fgx_oh_locator (
     always @(posedge clock) begin
         if (!reset_n || word_valid) begin
             los <= 1'b0;
-        end else if (idle_cycles == LOS_LAST[4:0]) begin
+        end else if (los_declared) begin
             los <= 1'b1;
         end
     end
@@ -240,7 +275,8 @@ module fgx_oh_locator (
 
     wire [15:0] crc_remainder = crc_step64(crc_state, 64'd0) ^ crc_term;
     wire        crc_check = crc_term_valid && (crc_term_block == 2'd2);
-    wire        crc_good = crc_check && (crc_remainder == 16'h0000);
+
+    assign crc_good = crc_check && (crc_remainder == 16'h0000);
 
     always @(posedge clock) begin
         if (crc_term_valid && (crc_term_block != 2'd2)) begin

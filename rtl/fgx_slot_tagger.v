@@ -138,8 +138,6 @@ module fgx_slot_tagger (
     reg [SLOTS-1:0] stage4_select_b1;
     reg         stage4_unassigned0;
     reg         stage4_unassigned1;
-    reg         stage4_overhead;
-    reg         stage4_half;
     reg         stage4_join_cr;
 
     always @(posedge clock) begin
@@ -152,7 +150,6 @@ module fgx_slot_tagger (
         stage4_select_b1 <= entry_calendar ? slot_decode1 : {SLOTS{1'b0}};
         stage4_unassigned0 <= unassigned0;
         stage4_unassigned1 <= unassigned1;
-        stage4_half <= overhead1;
         stage4_join_cr <= read_join_cr;
     end
 
@@ -160,26 +157,23 @@ module fgx_slot_tagger (
         if (!reset_n) begin
             stage4_valid <= 1'b0;
             stage4_join <= 1'b0;
-            stage4_overhead <= 1'b0;
         end else begin
             stage4_valid <= read_valid;
             stage4_join <= read_valid && read_join;
-            stage4_overhead <= read_valid && overhead;
         end
     end
 
-    // Read side CRC in two steps, as in the locator: each overhead block's
-    // own term first, then the remainder, which is zero for a good frame.
-    // The position registers have already stepped past the block in the tag
-    // register, so its block in the frame is one less and its frame is the
-    // current one.
-    wire [2:0]  overhead_block = block_in_frame - 3'd1;
-    wire [63:0] overhead_payload = stage4_half ? stage4_data[129:66] : stage4_data[63:0];
-    wire [63:0] overhead_crc_input = (overhead_block == 3'd2) ? {overhead_payload[47:0], overhead_payload[63:48]} : overhead_payload;
+    // Read side CRC in two steps, as in the locator. Each overhead block's
+    // own term is formed from the read register, and the tag cycle adds it
+    // to the remainder, which is zero for a good frame. So a good frame's
+    // entry is written at the end of the tag cycle of its block 2, and the
+    // next read looks it up.
+    wire [63:0] overhead_payload = overhead1 ? read_data[129:66] : read_data[63:0];
+    wire [63:0] overhead_crc_input = (overhead_index == 3'd2) ? {overhead_payload[47:0], overhead_payload[63:48]} : overhead_payload;
     wire [1:0]  overhead_flags = overhead_payload[9:8];
     wire [31:0] overhead_clients = overhead_payload[47:16];
 
-    wire term_load = stage4_overhead && (overhead_block < 3'd3);
+    wire term_load = read_valid && overhead && (overhead_index < 3'd3);
     wire term_clock;
 
     reg [15:0] term_crc;
@@ -200,8 +194,8 @@ module fgx_slot_tagger (
 
     always @(posedge term_clock) begin
         term_crc <= crc_step64(16'h0000, overhead_crc_input);
-        term_block <= overhead_block[1:0];
-        term_frame <= frame_number;
+        term_block <= overhead_index[1:0];
+        term_frame <= overhead_frame;
         term_c <= overhead_flags[0];
         term_cr <= overhead_flags[1];
         term_client_a <= overhead_clients[15:0];
@@ -242,26 +236,16 @@ module fgx_slot_tagger (
         end
     end
 
-    // A join clears the result of a frame read just before it, which would
-    // otherwise land in the calendars after they were set.
+    // A join resets both calendars and the vote in its tag cycle. A frame
+    // read before the join is learned in an earlier cycle, so nothing of it
+    // remains.
     wire reset_calendars = stage4_join;
 
-    // good frame register
-    reg learn_good;
-
-    always @(posedge clock) begin
-        if (!reset_n || reset_calendars) begin
-            learn_good <= 1'b0;
-        end else begin
-            learn_good <= frame_good;
-        end
-    end
-
     // The term registers hold the good frame's fields until the next
-    // frame's first overhead block, long after the learn cycle, so the
-    // calendars and the vote are written from them directly.
-    wire [SLOTS-1:0] learn_slot = learn_good ? ({{(SLOTS-1){1'b0}}, 1'b1} << term_frame) : {SLOTS{1'b0}};
-    wire             cr_change = learn_good && (term_cr != voted_cr);
+    // frame's first overhead block, so the calendars and the vote are
+    // written from them directly.
+    wire [SLOTS-1:0] learn_slot = frame_good ? ({{(SLOTS-1){1'b0}}, 1'b1} << term_frame) : {SLOTS{1'b0}};
+    wire             cr_change = frame_good && (term_cr != voted_cr);
 
     // A join takes C and CR from the write side's vote before the joined
     // multiframe start. The calendar in use was loaded with that C in the
@@ -273,7 +257,7 @@ module fgx_slot_tagger (
         end else if (reset_calendars) begin
             voted_c <= calendar_in_use;
             voted_cr <= stage4_join_cr;
-        end else if (learn_good) begin
+        end else if (frame_good) begin
             voted_c <= c_vote;
             voted_cr <= term_cr;
         end
@@ -339,6 +323,12 @@ module fgx_slot_tagger (
         end
     endgenerate
 
+    // Block 2 is always block 0 of its entry, so the data block beside it is
+    // slot 0, looked up in the cycle in which the frame is learned. That
+    // lookup takes slot 0's new entry.
+    wire [15:0] learning_a0 = learn_a[0] ? term_client_a : calendar_a[15:0];
+    wire [15:0] learning_b0 = learn_b[0] ? term_client_b : calendar_b[15:0];
+
     // client lookup
     wire [16*SLOTS+15:0] lookup_chain0;
     wire [16*SLOTS+15:0] lookup_chain1;
@@ -350,8 +340,10 @@ module fgx_slot_tagger (
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin : g_lookup
             wire [15:0] entry_a = calendar_a[16*slot +: 16];
             wire [15:0] entry_b = calendar_b[16*slot +: 16];
+            wire [15:0] entry1_a = (slot == 0) ? learning_a0 : entry_a;
+            wire [15:0] entry1_b = (slot == 0) ? learning_b0 : entry_b;
             wire [15:0] hit0 = ({16{stage4_select_a0[slot]}} & entry_a) | ({16{stage4_select_b0[slot]}} & entry_b);
-            wire [15:0] hit1 = ({16{stage4_select_a1[slot]}} & entry_a) | ({16{stage4_select_b1[slot]}} & entry_b);
+            wire [15:0] hit1 = ({16{stage4_select_a1[slot]}} & entry1_a) | ({16{stage4_select_b1[slot]}} & entry1_b);
 
             assign lookup_chain0[16*slot+16 +: 16] = lookup_chain0[16*slot +: 16] | hit0;
             assign lookup_chain1[16*slot+16 +: 16] = lookup_chain1[16*slot +: 16] | hit1;
