@@ -23,10 +23,10 @@ all: handoff
 ci: check-bench check-latency check-latency-case check-group-start test-model ci-flow check-early
 	@echo "ci: 7 passed, 0 failed"
 
-# The lane early on its placed database, the top on the netlist of its RTL with the placed lane's views
-check-early: build/fgx_lane/3_1_global_place.odb build/fgx_top_rtl/1_synth.v lane-views-early
+# The lane early on its placed database, the top on its netlist with the placed lane's views
+check-early: build/fgx_lane/3_1_global_place.odb $(TOP_BUILD)/1_synth.v lane-views-early
 	signoff run signoff/fgx_lane.toml --early build/fgx_lane/3_1_global_place.odb --out build/signoff/early_fgx_lane
-	signoff run signoff/fgx_top.toml --early build/fgx_top_rtl/1_synth.v -D lane_views=views_early --out build/signoff/early_fgx_top
+	signoff run signoff/fgx_top.toml --early $(TOP_BUILD)/1_synth.v -D lane_views=views_early --out build/signoff/early_fgx_top
 
 # Benches at both levels, with mutants since the bench passes and coverage since RTL freeze
 check-bench:
@@ -47,21 +47,21 @@ MODE_SDC_FILES := $(addprefix build/fgx_lane/views/fgx_lane,_func.sdc _shift.sdc
   $(addprefix build/fgx_top/views/fgx_top,_func.sdc _shift.sdc)
 
 # The top's stream reads the lane's, which no rule of the top makes
-handoff: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(MODE_SDC_FILES) build/fgx_lane/6_final.spef build/fgx_lane/6_final.gds build/fgx_top/7_patch.gds build/fgx_top/7_patch.odb
+handoff: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(MODE_SDC_FILES) build/fgx_lane/6_final.spef build/fgx_lane/6_final.gds $(TOP_FINAL).gds $(TOP_FINAL).odb
 	@mkdir -p $(HANDOFF)
 	cp $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF)/
 	cp build/fgx_lane/6_final.spef $(HANDOFF)/fgx_lane.spef
 	cp build/fgx_lane/6_final.gds $(HANDOFF)/fgx_lane.gds
-	cp build/fgx_top/7_patch.gds $(HANDOFF)/fgx_top.gds
-	cp build/fgx_top/7_patch.spef $(HANDOFF)/fgx_top.spef
+	cp $(TOP_FINAL).gds $(HANDOFF)/fgx_top.gds
+	cp $(TOP_FINAL).spef $(HANDOFF)/fgx_top.spef
 	cp $(MODE_SDC_FILES) pins/fgx_lane.pins pins/fgx_top.pins $(HANDOFF)/
-	echo "read_db build/fgx_top/7_patch.odb; write_verilog $(HANDOFF)/fgx_top.v" \
+	echo "read_db $(TOP_FINAL).odb; write_verilog $(HANDOFF)/fgx_top.v" \
 	  | openroad -no_init -no_splash -threads $(THREADS) -exit
 	@ls -l $(HANDOFF)
 
 # Every level rebuilt to GDS, the sign-off command at each, then the
 # project's own checks. Every step runs; any failure fails the target.
-OWN_CHECKS := check-lane check-patch check-rail-feed check-top-final check-top-clock check-top-views check-top-abstract check-neighbour-bus \
+OWN_CHECKS := check-lane check-rail-feed check-top-final check-top-clock check-top-views check-top-abstract check-neighbour-bus \
   check-flat check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-latency-gates \
   check-power-sources
 
@@ -71,7 +71,7 @@ OWN_CHECKS := check-lane check-patch check-rail-feed check-top-final check-top-c
 # THREADS the machine's cores are not oversubscribed.
 SIGNOFF_JOBS ?= 6
 
-signoff: handoff $(TOP_RTL_BUILD)/1_synth.v
+signoff: handoff $(TOP_BUILD)/1_synth.v
 	@mkdir -p build/signoff; status=0; \
 	( own=0; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; own=1; }; \

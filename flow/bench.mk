@@ -106,8 +106,8 @@ check-latency-case: $(LATENCY_BENCH)
 # The same runs on the routed top's netlist
 .PHONY: check-latency-gates
 check-latency-gates: $(GATESIM_CELLS)
-	@test -f build/fgx_top/7_patch.v || { echo "FAIL latency: no build/fgx_top/7_patch.v"; exit 1; }
-	@$(MAKE) --no-print-directory check-latency LATENCY_NETLIST=build/fgx_top/7_patch.v LATENCY_CELLS=$(GATESIM_CELLS)
+	@test -f $(TOP_FINAL).v || { echo "FAIL latency: no $(TOP_FINAL).v"; exit 1; }
+	@$(MAKE) --no-print-directory check-latency LATENCY_NETLIST=$(TOP_FINAL).v LATENCY_CELLS=$(GATESIM_CELLS)
 
 # Group start: every lane with signal joins with the group's first read, judged
 # here at the lane ports as well. The sign-off's bench has group_restart, which

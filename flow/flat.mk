@@ -1,8 +1,8 @@
 # Flat timing: the top with the lane's netlist and parasitics in all eight
 # lane instances, at each mode, setup at the slow corner and hold at the fast
 FLAT_BUILD := build/flat
-FLAT_TOP_NETLIST ?= build/fgx_top/7_patch.v
-FLAT_TOP_SPEF ?= build/fgx_top/7_patch.spef
+FLAT_TOP_NETLIST ?= $(TOP_FINAL).v
+FLAT_TOP_SPEF ?= $(TOP_FINAL).spef
 FLAT_LANE_NETLIST ?= build/fgx_lane/6_final.v
 FLAT_LANE_SPEF ?= build/fgx_lane/6_final.spef
 FLAT_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_LANE_NETLIST) $(FLAT_LANE_SPEF) build/fgx_lane/macros.tcl

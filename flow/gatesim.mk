@@ -9,7 +9,7 @@ GATESIM_TIMEOUT ?= 3600
 # prerequisites, so that a check never starts a layout rebuild, and the
 # scripts fail on a missing file.
 GATESIM_LANE_NETLIST ?= build/fgx_lane/6_final.v
-GATESIM_TOP_NETLIST ?= build/fgx_top/7_patch.v
+GATESIM_TOP_NETLIST ?= $(TOP_FINAL).v
 GATESIM_LANE_CHAINS ?= build/fgx_lane/reports/4_cts.scan_chains.txt
 GATESIM_TOP_CHAINS ?= build/fgx_top/reports/scan_chains.txt
 

@@ -1,5 +1,6 @@
 # Top level fgx_top: the eight lanes are hardened partitions, read by their views
 TOP_BUILD := build/fgx_top
+TOP_FINAL := $(TOP_BUILD)/7_feed
 
 # The aligner and the sequencer join the list when their files exist
 TOP_MODULES := fgx_top fgx_group_aligner fgx_cal_sequencer fgx_axi_regs fgx_core_status \
@@ -7,46 +8,21 @@ TOP_MODULES := fgx_top fgx_group_aligner fgx_cal_sequencer fgx_axi_regs fgx_core
 RTL_FILES_fgx_top = $(wildcard $(patsubst %,$(RTL_DIR)/%.v,$(TOP_MODULES)))
 TOP_BLACK_BOXES := $(RTL_DIR)/fgx_lane.v
 
-# Release 1.1 is a functional patch on release 1.0.1's routed top. The
-# stages up to 6_final build that top from release 1.0.1's RTL, which make
-# reads from the repository's history at its commit; the patch stage
-# (7_patch) then changes it to the RTL in rtl/. The lanes are the same in
-# both releases.
-TOP_BASE_COMMIT := 4c227eb
-TOP_BASE_RTL := $(TOP_BUILD)/base_rtl
-RTL_FILES_fgx_top_base = $(patsubst %,$(TOP_BASE_RTL)/%.v,$(TOP_MODULES))
+# Synthesis, with the lanes as black boxes
+$(TOP_BUILD)/1_synth.stamp: FORCE $(TOP_BUILD)/macros.tcl $(SLOW_LIBS)
+	$(call stamp,flow/synth.tcl $(TOP_BUILD)/macros.tcl $(RTL_FILES_fgx_top) $(TOP_BLACK_BOXES) $(RTL_DIR)/fgx_defs.vh,fgx_top $(VT_LIST) $(CORE_PERIOD_PS))
 
-$(TOP_BASE_RTL)/files.stamp: FORCE
-	@mkdir -p $(@D)
-	@git archive --format=tar $(TOP_BASE_COMMIT) $(RTL_DIR) | tar -x -C $(@D) --strip-components=1 \
-	  || { echo "release 1.0.1's RTL (commit $(TOP_BASE_COMMIT)) is not in this repository's history"; exit 1; }
-	$(call stamp,$(RTL_FILES_fgx_top_base) $(TOP_BASE_RTL)/fgx_defs.vh,$(TOP_BASE_COMMIT))
-
-# Synthesis, with the lanes as black boxes: $(1) build folder, $(2) RTL
-# files, $(3) include folder, $(4) stamp of the files
-define top_synth_rules
-$(1)/1_synth.stamp: FORCE $(1)/macros.tcl $(SLOW_LIBS) $(4)
-	$$(call stamp,flow/synth.tcl $(1)/macros.tcl $(2) $(TOP_BLACK_BOXES) $(3)/fgx_defs.vh,fgx_top $(VT_LIST) $(CORE_PERIOD_PS))
-
-$(1)/1_synth.v: $(1)/1_synth.stamp
-	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@echo "synthesis of fgx_top from $(3)"
-	@DESIGN=fgx_top OUTPUT=$$@ BUILD_DIR=$$(@D) PERIOD_PS=$(CORE_PERIOD_PS) MACRO_LIST=$$(@D)/macros.tcl \
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "synthesis of fgx_top"
+	@DESIGN=fgx_top OUTPUT=$@ BUILD_DIR=$(@D) PERIOD_PS=$(CORE_PERIOD_PS) MACRO_LIST=$(@D)/macros.tcl \
 	  SYNTH_LIBS="$(SLOW_LIBS)" FLOP_VT=$(FLOP_VT) FLOP_VT_TAG=$(FLOP_VT_TAG) FLOW_HOME=$(FLOW_HOME) \
-	  RTL_FILES="$(2)" RTL_INCLUDE="$(3)" BLACK_BOX_FILES="$(TOP_BLACK_BOXES)" \
-	  $(YOSYS) -l $$(@D)/logs/1_synth.log -c flow/synth.tcl
-	@python3 scripts/check_top_cells.py $$(@D)/reports/synth_stat.json > $$(@D)/reports/synth_cells.txt; status=$$$$?; cat $$(@D)/reports/synth_cells.txt; exit $$$$status
-endef
+	  RTL_FILES="$(RTL_FILES_fgx_top)" RTL_INCLUDE="$(RTL_DIR)" BLACK_BOX_FILES="$(TOP_BLACK_BOXES)" \
+	  $(YOSYS) -l $(@D)/logs/1_synth.log -c flow/synth.tcl
+	@python3 scripts/check_top_cells.py $(@D)/reports/synth_stat.json > $(@D)/reports/synth_cells.txt; status=$$?; cat $(@D)/reports/synth_cells.txt; exit $$status
 
-# The top's layout from release 1.0.1's RTL, and the RTL of rtl/ alone,
-# which sign-off's equivalence check holds the patched netlist to
-TOP_RTL_BUILD := build/fgx_top_rtl
-$(eval $(call top_synth_rules,$(TOP_BUILD),$(RTL_FILES_fgx_top_base),$(TOP_BASE_RTL),$(TOP_BASE_RTL)/files.stamp))
-$(eval $(call top_synth_rules,$(TOP_RTL_BUILD),$(RTL_FILES_fgx_top),$(RTL_DIR),))
-
-.PHONY: top-synth top-rtl-synth
+.PHONY: top-synth
 top-synth: $(TOP_BUILD)/1_synth.v
-top-rtl-synth: $(TOP_RTL_BUILD)/1_synth.v
 
 # Physical stages, on the lane's views: the hand-off views of the routed
 # lane, which the top's floorplan waits for, or with LANE_VIEWS=views_early
@@ -103,8 +79,8 @@ check-top-floorplan: $(TOP_BUILD)/3_place.odb
 
 # The routed top against the same targets, its own cells under the routed ceiling
 .PHONY: check-top-final
-check-top-final: $(TOP_BUILD)/7_patch.odb
-	@$(call CHECK_TOP_FLOORPLAN,$(TOP_BUILD)/7_patch.odb,$(TOP_BUILD)/reports/scan_chains.txt,final) \
+check-top-final: $(TOP_FINAL).odb
+	@$(call CHECK_TOP_FLOORPLAN,$(TOP_FINAL).odb,$(TOP_BUILD)/reports/scan_chains.txt,final) \
 	  > $(TOP_BUILD)/reports/check_final.txt 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL|SKIP)|floorplan check' $(TOP_BUILD)/reports/check_final.txt; exit $$status
 
@@ -212,63 +188,23 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	@$(call TOP_SUMMARY,6_final)
 	$(foreach round,$(wordlist 2,$(TOP_ECO_ROUNDS),1 2 3 4 5 6 7 8 9),$(call top_eco_round,$(round)))
 
-# The patch of release 1.1 on release 1.0.1's routed top (flow/fgx_top/patch.tcl),
-# after the rail feeds (flow/lib/rail_feed.py): via stacks and jumpers from
-# the grid to the north band's lowest VSS rail, metal only and clear of
-# every routed wire, so that the patch's route goes round them.
-# as one more ECO session: its cells go to free sites next to the pins that
-# they join, every other cell keeps its size and place, and only the nets
-# that it touches and their neighbours are routed again. The database of
-# 6_final stays as the patch's start, which sign-off's frozen check reads.
-TOP_PATCH := flow/fgx_top/patch.tcl
-TOP_FINAL := $(TOP_BUILD)/7_patch
+# Rail feeds on the routed top (flow/lib/rail_feed.py). Via stacks and M3
+# jumpers tie the follow-pin rails that no strap of their net crosses, such
+# as the north band's lowest VSS rail at the lanes' halo, to the grid. They
+# are metal only and keep clear of every routed wire, so no signal net is
+# routed again. The stage's session writes the final views.
+$(TOP_BUILD)/7_feed.stamp: FORCE $(TOP_BUILD)/6_final.odb
+	$(call stamp,$(TOP_BUILD)/6_final.odb flow/lib/rail_feed.py flow/fgx_top/feed.tcl $(TOP_LANE_FILES) $(TOP_FLOW_LIB))
 
-$(TOP_BUILD)/7_patch.stamp: FORCE $(TOP_BUILD)/6_final.odb
-	$(call stamp,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef $(TOP_PATCH) scripts/start_patch.py flow/lib/patch.tcl flow/lib/eco.tcl \
-	  flow/lib/rail_feed.py flow/lib/eco_sessions.sh flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB))
-
-$(TOP_FINAL).odb: $(TOP_BUILD)/7_patch.stamp
-	@echo "patch of fgx_top ($(TOP_PATCH))"
-	@python3 scripts/start_patch.py $(TOP_BUILD)/6_final.v --libs $(TYPICAL_LIBS) -o $(TOP_BUILD)/reports/7_patch_generated.tcl
-	@cmp -s $(TOP_BUILD)/reports/7_patch_generated.tcl $(TOP_PATCH) || { diff $(TOP_PATCH) $(TOP_BUILD)/reports/7_patch_generated.tcl | head; \
-	  echo "$(TOP_PATCH) is not what scripts/start_patch.py writes for this build's 6_final.v"; exit 1; }
-	@rm -rf $(TOP_BUILD)/patch && mkdir -p $(TOP_BUILD)/patch/reports $(TOP_BUILD)/patch/logs
-	@cp $(TOP_BUILD)/macros.tcl $(TOP_BUILD)/patch/
-	@$(OPENROAD_PYTHON) flow/lib/rail_feed.py -- add $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/patch/6_1_fill.odb $(TOP_BUILD)/reports/7_rail_feed.txt \
+$(TOP_FINAL).odb: $(TOP_BUILD)/7_feed.stamp
+	@echo "rail feeds of fgx_top"
+	@$(OPENROAD_PYTHON) flow/lib/rail_feed.py -- add $(TOP_BUILD)/6_final.odb $@ $(TOP_BUILD)/reports/7_rail_feed.txt \
 	  > $(TOP_BUILD)/logs/7_rail_feed.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_rail_feed.log; exit 1; }
 	@tail -n 1 $(TOP_BUILD)/reports/7_rail_feed.txt
-	@cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/patch/6_1_fill.spef
-	@/usr/bin/time -f "7_patch: %e s" -o $(TOP_BUILD)/reports/7_patch.time \
-	  env $(TOP_ENV) BUILD_DIR=$(TOP_BUILD)/patch ECO_ROUND=patch ECO_PATCH=$(TOP_PATCH) flow/lib/eco_sessions.sh $(OPENROAD) \
-	  > $(TOP_BUILD)/logs/7_patch.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/7_patch.log; exit 1; }
-	@$(call TOP_SUMMARY,7_patch)
-	@grep -h '^patch check' $(TOP_BUILD)/logs/7_patch.log
-	@for suffix in odb def v spef; do mv $(TOP_BUILD)/patch/6_final.$$suffix $(TOP_FINAL).$$suffix; done
-	@for report in boxes summary.txt timing.txt internal.txt; do \
-	  mv $(TOP_BUILD)/patch/reports/6_final.$$report $(TOP_BUILD)/reports/7_patch.$$report; done
-	@mv $(TOP_BUILD)/patch/reports/6_patch_check.txt $(TOP_BUILD)/reports/7_patch_check.txt
+	@$(call TOP_STAGE,7_feed,flow/fgx_top/feed.tcl)
+	@$(call TOP_SUMMARY,7_feed)
 
-# The patched top's logic against the netlist of the new RTL, flop by flop
-# on random register values (the unpatched top must differ), and the patch
-# read back against its database (a patch with three faults must fail)
-CHECK_PATCH = $(TOP_ENV) CHECK_DB=$(1) CHECK_PATCH=$(2) CHECK_REPORT=$(3) $(OPENROAD) scripts/check_patch.tcl
-START_PATCH_COMPARE = python3 scripts/start_patch.py $(1) --libs $(TYPICAL_LIBS) --compare $(TOP_RTL_BUILD)/1_synth.v
-
-.PHONY: check-patch
-check-patch: $(TOP_RTL_BUILD)/1_synth.v
-	@test -f $(TOP_FINAL).odb || { echo "FAIL patch: no $(TOP_FINAL).odb"; exit 1; }
-	@mkdir -p $(TOP_BUILD)/cases
-	@! $(call START_PATCH_COMPARE,$(TOP_BUILD)/6_final.v) > $(TOP_BUILD)/cases/patch_function.txt 2>&1
-	@grep -q '^FAIL patch_function: .* [1-9][0-9]* differences' $(TOP_BUILD)/cases/patch_function.txt
-	@! $(call CHECK_PATCH,$(TOP_FINAL).odb,tests/cases/patch_bad.tcl,$(TOP_BUILD)/cases/patch_bad.txt) > $(TOP_BUILD)/cases/patch_bad.log 2>&1
-	@grep -q '^FAIL net no_such_net is not in the database' $(TOP_BUILD)/cases/patch_bad.txt
-	@grep -q '^FAIL removed cell .* is still in the database' $(TOP_BUILD)/cases/patch_bad.txt
-	@grep -q '^FAIL .* is on .*, not on ' $(TOP_BUILD)/cases/patch_bad.txt
-	@echo "patch cases: the unpatched top differs from the new RTL, the bad patch fails"
-	@$(call START_PATCH_COMPARE,$(TOP_FINAL).v) > $(TOP_BUILD)/reports/patch_function.txt 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL) patch_function:' $(TOP_BUILD)/reports/patch_function.txt || { echo "FAIL patch_function: no verdict"; status=1; }; \
-	  $(call CHECK_PATCH,$(TOP_FINAL).odb,$(TOP_PATCH),$(TOP_BUILD)/reports/patch_check.txt) > $(TOP_BUILD)/reports/patch_check.log 2>&1 || status=1; \
-	  tail -n 1 $(TOP_BUILD)/reports/patch_check.txt; exit $$status
+# Release 1.1's functional patch runs at commit fcdb658: flow/fgx_top/patch.tcl, scripts/start_patch.py, flow/lib/patch.tcl, scripts/check_patch.tcl and tests/cases/patch_bad.tcl
 
 # The rail feeds read back from the final top: each shape that the feed
 # report lists is its net's and clear of every other net's shapes. The same
@@ -314,29 +250,29 @@ $(TOP_FINAL).gds: $(TOP_BUILD)/6_gds.stamp
 	@mv $(TOP_FINAL).tmp.gds $@
 
 # Picture of the routed top
-$(TOP_BUILD)/reports/7_patch.png: $(TOP_FINAL).odb flow/lib/layout_image.py
-	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/7_patch.boxes -rd png=$@
+$(TOP_BUILD)/reports/7_feed.png: $(TOP_FINAL).odb flow/lib/layout_image.py
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/7_feed.boxes -rd png=$@
 
 # Picture of the rail feeds at the north band's east end, over the cells
 $(TOP_BUILD)/reports/7_rail_feed.png: $(TOP_FINAL).odb flow/lib/layout_image.py
-	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/7_patch.boxes \
+	QT_QPA_PLATFORM=offscreen klayout -z -r flow/lib/layout_image.py -rd boxes=$(TOP_BUILD)/reports/7_feed.boxes \
 	  -rd report=$(TOP_BUILD)/reports/7_rail_feed.txt -rd window="290 235.5 371 241.5" -rd png=$@
 
-.PHONY: top-cts top-global-route top-route top-patch top-gds top-final-image
+.PHONY: top-cts top-global-route top-route top-feed top-gds top-final-image
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/6_final.odb
-top-patch: $(TOP_FINAL).odb
+top-feed: $(TOP_FINAL).odb
 top-gds: $(TOP_FINAL).gds
-top-final-image: $(TOP_BUILD)/reports/7_patch.png $(TOP_BUILD)/reports/7_rail_feed.png
+top-final-image: $(TOP_BUILD)/reports/7_feed.png $(TOP_BUILD)/reports/7_rail_feed.png
 
 # Own clock check: insertion and skew at the top's registers, its port
 # registers and the lanes' clock pins, at every corner in both modes. It
 # reads the final layout with its parasitics, or another stage's database
 # (TOP_CLOCK_STAGE=4_cts) with estimates.
-TOP_CLOCK_STAGE ?= 7_patch
+TOP_CLOCK_STAGE ?= 7_feed
 CHECK_TOP_CLOCK = $(TOP_ENV) CHECK_DB=$(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb CHECK_CORNER=$(1) CHECK_MODE=$(2) \
-  CHECK_SPEF=$(if $(filter 7_patch,$(TOP_CLOCK_STAGE)),$(TOP_FINAL).spef) $(OPENROAD) scripts/check_top_clock.tcl
+  CHECK_SPEF=$(if $(filter 7_feed,$(TOP_CLOCK_STAGE)),$(TOP_FINAL).spef) $(OPENROAD) scripts/check_top_clock.tcl
 
 .PHONY: check-top-clock
 check-top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb $(TYPICAL_LIBS)

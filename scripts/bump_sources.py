@@ -154,7 +154,7 @@ def feed_points(boxes, x, y, pad, step):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file", nargs="?", default="build/fgx_top/7_patch.def")
+    parser.add_argument("def_file", nargs="?", default="build/fgx_top/7_feed.def")
     parser.add_argument("-o", "--output", default="signoff/fgx_top_power.toml")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=40.0, help="bump pitch in um")

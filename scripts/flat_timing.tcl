@@ -60,8 +60,8 @@ if {[catch {
 
   set cell_libs [existing [setting [string toupper $corner]_LIBS ""]]
   set macro_list [existing [setting FLAT_MACRO_LIST build/fgx_lane/macros.tcl]]
-  set top_netlist [existing [setting FLAT_TOP_NETLIST build/fgx_top/7_patch.v]]
-  set top_spef [existing [setting FLAT_TOP_SPEF build/fgx_top/7_patch.spef]]
+  set top_netlist [existing [setting FLAT_TOP_NETLIST build/fgx_top/7_feed.v]]
+  set top_spef [existing [setting FLAT_TOP_SPEF build/fgx_top/7_feed.spef]]
   set lane_netlist [existing [setting FLAT_LANE_NETLIST build/fgx_lane/6_final.v]]
   set lane_spefs [existing [setting FLAT_LANE_SPEFS build/fgx_lane/6_final.spef]]
   set sdc [existing [setting FLAT_SDC constraints/fgx_top_$mode.sdc]]

@@ -7,18 +7,9 @@ related_clocks = [["core_clk", "axi_clk"]]
 lane_views = "views"
 
 [files]
-synth = "build/fgx_top_rtl/1_synth.v"
-odb = "build/fgx_top/7_patch.odb"
-gds = "build/fgx_top/7_patch.gds"
-
-# Release 1.1 patches release 1.0.1's routed top (flow/fgx_top/patch.tcl).
-# The patch adds no register and moves no cell; it removes the cells whose
-# outputs the new logic no longer reads.
-[frozen]
-start = "build/fgx_top/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_09594_", "_09595_", "_09596_", "_09597_", "_09598_", "_09599_", "_09600_", "_09601_"]
-reason = "the eight cells of the old group-start wait term, which nothing reads once the patch has replaced it (flow/fgx_top/patch.tcl removes them)"
+synth = "build/fgx_top/1_synth.v"
+odb = "build/fgx_top/7_feed.odb"
+gds = "build/fgx_top/7_feed.gds"
 
 # Modes
 [[mode]]

@@ -319,10 +319,9 @@ Other targets: `make lane-place`, `make top-place`,
 check-scan-shift`, `make check-reset-x`, `make gatesim-cases`, `make
 check-latency`, `make check-latency-gates`, `make check-top-final`, `make
 check-top-clock`, `make check-top-views`, `make check-top-abstract`, `make
-check-neighbour-bus`, `make check-lane`, `make check-group-start`, `make top-patch`, `make
-check-patch` and `make check-rail-feed`. `make` reads release 1.0.1's top RTL from the repository's
-history (`git archive 4c227eb`), so it needs a clone that holds that
-commit; CI does not.
+check-neighbour-bus`, `make check-lane`, `make check-group-start`, `make
+top-feed` and `make check-rail-feed`. The top's last stage, `7_feed`, adds
+the rail feeds to the routed top and writes its final views.
 Set `THREADS` to pin the tool thread count (default 8). The top's stages
 read the routed lane's hand-off views and wait for them; `LANE_VIEWS=views_early`
 runs them on the placed lane's early views instead (`make lane-views-early`).
