@@ -53,6 +53,10 @@ set row_height [um [$site_master getHeight]]
 set site_width [um [$site_master getWidth]]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {[dict exists $frozen_core $deskew_depth]} {
+  puts [format "outline from the cells %.3f x %.3f um, held at the frozen core" $core_width $core_height]
+  lassign [dict get $frozen_core $deskew_depth] core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \

@@ -3,8 +3,11 @@ set design fgx_lane
 set sdc constraints/fgx_lane.sdc
 set deskew_depth $::env(DESKEW_DEPTH)
 
-# Floorplan
+# Floorplan. At depth 320 the core is the one frozen with the RTL, on which
+# the top's floorplan and pin plan stand; other depths size it from the
+# cells at the starting utilization.
 set core_utilization 0.54
+set frozen_core {320 {77.976 106.380}}
 set final_utilization_max 70
 set core_margin 1.08
 set site asap7sc7p5t
