@@ -18,10 +18,10 @@ all: handoff
 -include flow/bench.mk
 -include flow/abstract.mk
 
-# CI: benches, latencies and the group start at the lane ports, early
-# constraints, the lane through global placement and own checks
-ci: check-bench check-latency check-latency-case check-group-start test-model ci-flow check-early
-	@echo "ci: 7 passed, 0 failed"
+# CI: benches, latencies, the group start and the directed cases at the lane
+# ports, early constraints, the lane through global placement and own checks
+ci: check-bench check-latency check-latency-case check-group-start check-directed test-model ci-flow check-early
+	@echo "ci: 8 passed, 0 failed"
 
 # The lane early on its placed database, the top on its netlist with the placed lane's views
 check-early: build/fgx_lane/3_1_global_place.odb $(TOP_BUILD)/1_synth.v lane-views-early
@@ -62,8 +62,8 @@ handoff: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(MODE_SDC_FILES) build/fgx_lane/6
 # Every level rebuilt to GDS, the sign-off command at each, then the
 # project's own checks. Every step runs; any failure fails the target.
 OWN_CHECKS := check-lane check-rail-feed check-top-final check-top-clock check-top-views check-top-abstract check-neighbour-bus \
-  check-flat check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-latency-gates \
-  check-power-sources
+  check-flat check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-directed check-latency-gates \
+  check-power-sources check-clock-pin-skew
 
 # The own checks read only the build and hand-off folders, so they run
 # beside the two sign-off runs, into a log that is printed when both end.

@@ -274,6 +274,26 @@ TOP_CLOCK_STAGE ?= 7_feed
 CHECK_TOP_CLOCK = $(TOP_ENV) CHECK_DB=$(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb CHECK_CORNER=$(1) CHECK_MODE=$(2) \
   CHECK_SPEF=$(if $(filter 7_feed,$(TOP_CLOCK_STAGE)),$(TOP_FINAL).spef) $(OPENROAD) scripts/check_top_clock.tcl
 
+# Skew between the axi_clk and core_clk pins that the routed top tolerates,
+# from the worst paths between the two clocks at SS and FF (Itzehoe-FGX
+# integration notes, Clocks). The bad case cuts the paths one way.
+CHECK_CLOCK_PIN_SKEW = $(TOP_ENV) CHECK_DB=$(TOP_FINAL).odb CHECK_SPEF=$(TOP_FINAL).spef CHECK_CORNER=$(1) \
+  $(if $(2),CHECK_SDC=$(2)) $(OPENROAD) scripts/clock_pin_skew.tcl
+
+.PHONY: check-clock-pin-skew
+check-clock-pin-skew: $(TOP_FINAL).odb $(SLOW_LIBS) $(FAST_LIBS) tests/cases/clock_pin_skew_bad.sdc
+	@mkdir -p $(TOP_BUILD)/cases $(TOP_BUILD)/reports
+	@! $(call CHECK_CLOCK_PIN_SKEW,slow,tests/cases/clock_pin_skew_bad.sdc) > $(TOP_BUILD)/cases/clock_pin_skew.txt 2>&1
+	@grep -q '^FAIL clock_pin_skew slow: no max path from core_clk to axi_clk' $(TOP_BUILD)/cases/clock_pin_skew.txt
+	@echo "clock pin skew case: the cut paths fail"
+	@status=0; \
+	for corner in slow fast; do \
+	  $(call CHECK_CLOCK_PIN_SKEW,$$corner) > $(TOP_BUILD)/reports/clock_pin_skew_$$corner.txt 2>&1 || status=1; \
+	  grep -hE '^(PASS|FAIL)|slack|allowed' $(TOP_BUILD)/reports/clock_pin_skew_$$corner.txt \
+	    || { echo "FAIL clock pin skew $$corner: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
 .PHONY: check-top-clock
 check-top-clock: $(TOP_BUILD)/$(TOP_CLOCK_STAGE).odb $(TYPICAL_LIBS)
 	@status=0; \
