@@ -324,8 +324,7 @@ says so, to *Itzehoe-FGX specification*.
        of M7's fix had said lanes with frame lock and signal.
      - The start must also wait for enabled lanes that are not refused and
        have signal, bounded by the expiry of the earliest valid marker.
-     - fixed in the interface and the aligner RTL (release 1.1, a patch
-       on the routed top)
+     - fixed in the interface and the aligner RTL (release 1.1)
      - ``align_loop.m`` (``FIX_START_LOCKED``), ``make check-group-start``
        (``test=group_restart``, ``group_enable``, ``group_refused``,
        ``group_no_mf_start``), which failed on release 1.0.1's RTL

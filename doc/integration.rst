@@ -306,6 +306,17 @@ clocks on their ports from time 0 and times every path between them as
 synchronous, with no exception, so any skew between the two pins comes out
 of those paths. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
 
+The hand-off timing models do not show the paths between the two clocks, so
+the skew that the block tolerates between its ``axi_clk`` and ``core_clk``
+pins is stated here. ``make check-clock-pin-skew`` reads the final top with
+its SPEF at SS and FF under the functional constraints and takes the worst
+setup and hold slack of the paths each way. An ``axi_clk`` edge that comes
+late at its pin costs the hold slack of the paths from ``core_clk`` and the
+setup slack of the paths to ``core_clk``, and an early one the other two,
+so the smaller of each pair is the skew allowed that way, on top of the
+uncertainty above. The SDC reserves none of it. The figures belong to the
+signed-off layout of each release, and release 1.2's are not measured yet.
+
 Inside the block, the top's tree reaches each lane's ``core_clk`` pin
 earlier than the top's own registers by about the lane's insertion, and
 ``axi_clk`` is balanced to ``core_clk`` at the registers. The top's clock
@@ -597,7 +608,8 @@ kit's via spacing rules need.
 From release 1.1 the top also has rail feeds on the north band's lowest VSS
 rail, which the grid generator left without a strap where the band meets
 the lanes' halo: repeated M5 via stacks, and M3 jumpers with a VIA23 at each
-end to the next VSS rail (``flow/lib/rail_feed.py``, report
+end to the next VSS rail, added to the routed top by the flow's last stage
+(``7_feed``, ``flow/lib/rail_feed.py``, report
 ``build/fgx_top/reports/7_rail_feed.txt``). They are supply shapes inside
 the die, on M2 to M5, and change no pin, obstruction or strap of the top's
 views.

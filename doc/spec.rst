@@ -1092,15 +1092,14 @@ since the east column's lanes reach the die's edge. In release 1.1, whose
 group starts with every lane, the client stage above the lanes draws about
 twice the power in the sign-off workload, and that rail's east end read the
 die's worst drop, 2.60% on VSS against 2.0% (run record patch_trial_1_1).
-Release 1.1 therefore adds rail feeds to the routed top ahead of its patch
-(``flow/lib/rail_feed.py``). Where an M5 strap stops one rail short of a
+The flow's last stage at the top (``7_feed``) therefore adds rail feeds to
+the routed top (``flow/lib/rail_feed.py``). Where an M5 strap stops one rail short of a
 rail of its net, the strap's own via stack is repeated on that rail; where
 the stack has no room, since the lanes' pin wires run north through the
 halo, M3 jumpers with one VIA23 cut at each end tie the rail to the fed
 rail of its net 0.54 um above, at least 0.54 um apart. A feed is added only
 where each of its shapes keeps one routing pitch from every shape of
-another net, so no signal wire moves; the patch's route then goes round
-them.
+another net, so no signal wire moves.
 
 Vt mix
 ~~~~~~
@@ -1212,6 +1211,9 @@ RTL freeze
 The RTL is frozen at commit 27e0a50, the last change to ``rtl/`` and
 ``sim/``. From there on a change to the RTL needs a reason from a report, a
 review or a failing test, and CI runs coverage at both levels with the bench.
+Release 1.1 changed the aligner (row M9) and release 1.2 the locator, the
+deskew buffer, the tagger, the aligner and the status block (rows D1 to
+D8), each after the runs that show the fault had failed on the RTL before.
 At freeze the bench covers 100% of lines at both levels and 99.4% of branches
 at the top (325 of 327) and 99.1% in the lane (216 of 218), against bars of
 90% (``signoff run --only coverage``). The two branches never taken are the

@@ -19,6 +19,28 @@ record rail_feed_trial_1_1).
 
 ## Status
 
+**Release 1.2 is in progress on main: its RTL, bench and documents have
+landed, and neither level has been laid out from it or signed off.** It
+mends eight faults of release 1.1's RTL that misalign or mis-tag client
+data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
+review, rows D1 to D8): the locks after a loss of signal, one OMF bit error
+before multiframe lock, a multiframe start without its marker, the calendar
+at a join right after frame lock, a marker from an earlier run of the write
+side, a W1C clear at an event's edge, a disable that meets a join, and the
+client tags right after a frame is learned. The nine runs of `make
+check-directed` failed on release 1.1's RTL (run record
+directed_cases_rtl_1_1) and pass on main's. The interface, the
+specification and the reference model state the new rules; the main one is
+that multiframe lock comes only from two good frames in a row, so a lane's
+first multiframe start is a multiframe later than before. The lane, the
+top's aligner and its status block change, so both levels get a new place
+and route: the top is now built from its RTL, its rail feeds are the flow's
+last stage (`7_feed`), and the lane keeps the core frozen with the RTL.
+Release 1.1's patch (`flow/fgx_top/patch.tcl`, `scripts/start_patch.py`,
+`flow/lib/patch.tcl`, `scripts/check_patch.tcl`,
+`tests/cases/patch_bad.tcl`) stays in the tree, outside the build and CI,
+and runs at commit fcdb658. The figures below are release 1.1's.
+
 **Release 1.1 is signed off at both levels.** It is commit fcdb658.
 One `make signoff THREADS=8` of that commit in a fresh clone with an empty
 build folder and an empty HOME, with the locked limits beside the clone
@@ -86,9 +108,10 @@ third ECO round, and `scan_in` into the lanes listed as a static crossing
 in the functional mode. Releases are named by their commit.
 
 The RTL is frozen at commit 27e0a50 (Itzehoe-FGX specification,
-Verification); since then only the top's group aligner has changed, for
-release 1.1, after the group-start runs that show the fault had landed and
-failed on it. At freeze the outlines are:
+Verification); since then the top's group aligner has changed for release
+1.1, and the lane's three units, the aligner and the status block for
+release 1.2, each after the runs that show the fault had landed and failed
+on it. At freeze the outlines are:
 
 | Level | Die (um) | Core (um) |
 |---|---|---|
@@ -160,14 +183,17 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   the earliest valid marker's expiry. The four group-start cases of `make
   check-group-start` failed on release 1.0.1's RTL and pass on release
   1.1's, the protocol model's check likewise, and the four-state reset
-  bench runs at their skews. On the top it is a scripted functional patch
-  (stage `7_patch`) on release 1.0.1's routed top as `make` rebuilds it,
-  checked by the stage itself (`make check-patch`, with a bad patch that
-  fails) and by sign-off's `[frozen]` and equivalence checks.
-- The north band's unfed VSS rail: rail feeds on release 1.0.1's routed top
-  (`flow/lib/rail_feed.py`), read back by `make check-rail-feed`, which
-  fails on the unfed start and on a bad report; the top's static IR drop is
-  1.07% on VDD and 1.06% on VSS.
+  bench runs at their skews. Release 1.1 made it a scripted functional
+  patch (stage `7_patch`) on release 1.0.1's routed top, checked by the
+  stage itself and by sign-off's `[frozen]` and equivalence checks.
+- The directed cases of release 1.2 (design review rows D1 to D8): the nine
+  runs of `make check-directed`, in CI and in `make signoff`, failed on
+  release 1.1's RTL and pass on main's.
+- The north band's unfed VSS rail: rail feeds on the routed top, since
+  release 1.2 the flow's last stage (`7_feed`, `flow/lib/rail_feed.py`),
+  read back by `make check-rail-feed`, which fails on the unfed start and
+  on a bad report; release 1.1's top read a static IR drop of 1.07% on VDD
+  and 1.06% on VSS.
 - The top: SIGNOFF PASS, 31 checks, with no pending row: frozen, data
   slew, scan outputs, hold, IR, DRC and LVS among them (run record
   release_1_1). Its
@@ -212,6 +238,20 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 
 ### Open
 
+- Release 1.2 is not laid out or signed off: both levels' new place and
+  route, sign-off, the figures in `runs/signoff.csv`, the clean rebuild
+  from one `make signoff`, the hand-off views and the skew allowed between
+  the `axi_clk` and `core_clk` pins (Itzehoe-FGX integration notes, Clocks)
+  are still to come. The flow's `7_feed` stage and `make
+  check-clock-pin-skew` have not yet run on a routed top.
+- The directed cases use N = 1 and depth 320 only. `lock_los_rejoin` drives
+  its 5,544-block loss on lane 5 rather than on lane 2, and
+  `join_disable_race` pauses every lane for one word to reach the even
+  offsets of its sweep (run record directed_cases_rtl_1_1).
+- A lane's first multiframe start now comes a multiframe after it gains
+  multiframe lock, so the sign-off's twelve runs take longer: 47 to 51 s
+  together on the loaded machine, over the 40 s that the bench should keep;
+  their time on an idle machine was not measured.
 - The top's ECO takes three rounds, each routing again the nets near what
   it changed (run record top_slew_round3). A round's reroute can add
   capacitance beside a span that it did not change; the third round left
@@ -249,7 +289,7 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   three scripts (`flow/lib/top_abstract.tcl`,
   `scripts/check_top_abstract.tcl`, `scripts/neighbour_bus.tcl`), which the
   `duplicates` tool lists; they were left as they ran in the release.
-- Release 1.1's rail feeds keep one routing pitch from every other net,
+- The rail feeds keep one routing pitch from every other net,
   wider than the kit's spacing; no tighter placement was tried. Release
   1.0.1's own IR drop with every lane's clients running was not measured:
   its sign-off figure (1.33% on VSS) rests on a workload whose other lanes'
@@ -266,11 +306,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   pause in which a late lane is refused, as in `test=skew_limit`). The
   stall margin is then spent, and a member that goes silent overflows it
   (Itzehoe-FGX specification, Group start).
-- `scripts/start_patch.py` finds the nets of the old wait term by
-  simulation on random register values, and `make check-patch` compares the
-  patched netlist with the new RTL's the same way; only sign-off's
-  equivalence check proves the patch. The group-start runs of the top's
-  bench repeat some lines of each other, which the `duplicates` tool lists.
+- The group-start runs of the top's bench repeat some lines of each other,
+  which the `duplicates` tool lists.
 - The flow gives `scan_en`, `test_mode` and the reset pins two cycles at the
   top in the flow's SDC only. The sign-off modes hold them by case analysis,
   and the scan shift bench asserts that they change only in 10 ns shift
@@ -295,7 +332,8 @@ Test command (what CI runs):
 
 It runs the bench at both levels through `signoff run --only
 lock,design,bench,mutants,coverage`, the latency check at the lane ports
-and its bad-input cases, the reference model's tests, the lane's flow through
+and its bad-input cases, the group-start and directed cases, the reference
+model's tests, the lane's flow through
 global placement with the floorplan, scan and withdrawn-shape checks, and
 `signoff run --early` on the placed lane and on the top's netlist.
 
@@ -308,7 +346,8 @@ printed when both end.
 It took 6 h 27 min at 8 threads in the run record release_1_1: the lane
 2 h 3 min (114 min of it in detailed route), the top 2 h 52 min (detailed
 route 44 min, the ECO's three rounds 50, 30 and 21 min, the patch stage 11
-min), and sign-off and our checks side by side 90 min. Every stage ran
+min, which the flow no longer has), and sign-off and our checks side by
+side 90 min. Every stage ran
 about 1.4 times as long as the same stage in release_1_0_1 (4 h 47 min,
 checks after sign-off).
 Where the ECO's route ends on markers of its own,
@@ -320,7 +359,8 @@ check-scan-shift`, `make check-reset-x`, `make gatesim-cases`, `make
 check-latency`, `make check-latency-gates`, `make check-top-final`, `make
 check-top-clock`, `make check-top-views`, `make check-top-abstract`, `make
 check-neighbour-bus`, `make check-lane`, `make check-group-start`, `make
-top-feed` and `make check-rail-feed`. The top's last stage, `7_feed`, adds
+check-directed`, `make check-clock-pin-skew`, `make top-feed` and `make
+check-rail-feed`. The top's last stage, `7_feed`, adds
 the rail feeds to the routed top and writes its final views.
 Set `THREADS` to pin the tool thread count (default 8). The top's stages
 read the routed lane's hand-off views and wait for them; `LANE_VIEWS=views_early`
