@@ -2377,8 +2377,9 @@ module fgx_top_tb;
       note($sformatf("%s: lane %0d joined in cycle %0d at %s", what, lane, join_cycle[lane], far_position(join_g[lane])));
   endfunction
 
-  // Waits for each lane's next join after its mark, within the timeout, and judges it. A lane may pass its
-  // first multiframe start after lock and start at the next one, so the timeout is generous.
+  // Waits for each lane's next join after its mark, within the timeout, and judges it. A lane takes
+  // multiframe lock at a frame 0 up to a multiframe after frame lock, has its first multiframe start a
+  // multiframe later, and may pass that one and start at the next, so the timeout is generous.
   task automatic check_joins_aligned(input logic [7:0] lanes, input int marks [LANES], input int timeout,
                                      input string what);
     logic [7:0] waiting;
@@ -2418,7 +2419,7 @@ module fgx_top_tb;
     // One C copy of the frame ahead of each of the first two multiframe starts disagrees, so that every lane
     // joins on calendar A
     for (int i = 0; i < LANES; i++)
-      for (int mf = 1; mf <= 2; mf++)
+      for (int mf = 2; mf <= 3; mf++)
         stream[i].c_copy_flip[mf * FRAMES_PER_MF - 1] = 3'(1 << ((i + 1) % 3));
     bring_up(skew, 8'hFF, 8'hFF);
     check_group_start(8'hFF, 3 * words_per_mf());
@@ -2936,7 +2937,7 @@ module fgx_top_tb;
     logic [1:0]  resp;
     logic [15:0] unmapped [10];
     longint      frame_index;
-    watchdog_cycles = 9000;
+    watchdog_cycles = 12000;
     build_bench(2);
     skew = '{0, 3, 6, 9, 12, 15, 18, 21};
     wait_cycles(12);
@@ -3032,7 +3033,7 @@ module fgx_top_tb;
     write_reg(ADDR_LANE_EN, 32'h0);
 
     // A search that starts in frame 3 of a multiframe, with the marker in block 1 on half of the lanes, gives
-    // frame lock but no multiframe lock before the next multiframe start
+    // frame lock but no multiframe lock before frame 0 of the next multiframe
     start_streams(skew, 8'hFF, 3);
     restart_search();
     set_lane_en(8'hFF);
@@ -3061,21 +3062,6 @@ module fgx_top_tb;
     write_reg(addr_lane_event(1), 32'h1);
     expect_reg(addr_lane_event(1), 32'h0, 32'hF, "LANE_EVENT[1] after W1C");
 
-    // Every lane started with the group, so lane 2 is a member. The reads wait for its leave and not for an
-    // entry, so no latency is taken until it is out.
-    measure_latency = 0;
-    leave_cause[2] = "los";
-    stream[2].on = 0;
-    wait_cycles(60);
-    measure_latency = 1;
-    expect_reg(addr_lane_status(2), 32'h4, 32'h4, "LANE_STATUS[2] loss of signal");
-    stream[2].on = 1;
-    wait_cycles(20);
-    expect_reg(addr_lane_status(2), 32'h0, 32'h4, "LANE_STATUS[2] signal back");
-    expect_reg(addr_lane_event(2), 32'h8, 32'h8, "LANE_EVENT[2] loss of signal");
-    write_reg(addr_lane_event(2), 32'h8);
-    expect_reg(addr_lane_event(2), 32'h0, 32'h8, "LANE_EVENT[2] after W1C");
-
     // Clears while CRC errors keep coming leave the bit set
     frame_index = frame_ahead(1);
     for (int f = 0; f < 6; f++)
@@ -3087,6 +3073,25 @@ module fgx_top_tb;
     wait_sent(1, first_g_of_frame(frame_index + 6));
     wait_cycles(40);
     expect_reg(addr_lane_event(1), 32'h1, 32'h1, "LANE_EVENT[1] after clears during errors");
+
+    // The lanes took multiframe lock at frame 0 and start writing at the next frame 0, a multiframe later
+    wait_members(8'hFF, words_per_mf() + 600, "group start at N = 2");
+
+    // Lane 2 is a member. The reads wait for its leave and not for an entry, so no latency is taken until it
+    // is out.
+    measure_latency = 0;
+    leave_cause[2] = "los";
+    stream[2].on = 0;
+    wait_cycles(60);
+    wait_members(8'hFB, 200, "lane 2 leaves on loss of signal");
+    measure_latency = 1;
+    expect_reg(addr_lane_status(2), 32'h4, 32'h4, "LANE_STATUS[2] loss of signal");
+    stream[2].on = 1;
+    wait_cycles(20);
+    expect_reg(addr_lane_status(2), 32'h0, 32'h4, "LANE_STATUS[2] signal back");
+    expect_reg(addr_lane_event(2), 32'h8, 32'h8, "LANE_EVENT[2] loss of signal");
+    write_reg(addr_lane_event(2), 32'h8);
+    expect_reg(addr_lane_event(2), 32'h0, 32'h8, "LANE_EVENT[2] after W1C");
     set_lane_en(8'h00);
   endtask
 
@@ -3538,8 +3543,9 @@ module fgx_top_tb;
   endtask
 
   // Eight lanes enabled together from idle, as in group_enable, then a core reset in mid-traffic that ends
-  // about 430 cycles before the first lane's next multiframe start, so that every lane has frame lock again
-  // before the first marker. Both starts are judged, which keeps the sign-off's list within twelve runs.
+  // about 430 cycles before the first lane's next frame 0, so that every lane has frame lock again before
+  // its frame 31 and takes multiframe lock at that frame 0. The restart comes a multiframe later. Both starts
+  // are judged, which keeps the sign-off's list within twelve runs.
   task automatic run_group_restart();
     int skew [LANES];
     watchdog_cycles = 16000;
@@ -3568,7 +3574,10 @@ module fgx_top_tb;
   // about 400 cycles before the first lane's next multiframe start
   task automatic start_from_idle(input int skew [LANES], input logic [7:0] locked);
     bring_up(skew, 8'hFF, 8'h00);
-    wait_cycles(800);
+
+    // Multiframe lock comes at the first frame 0 and the first multiframe start a multiframe later, both
+    // before the status is read
+    wait_cycles(words_per_mf() + 1000);
     for (int i = 0; i < LANES; i++)
       expect_reg(addr_lane_status(i), locked[i] ? 32'h3 : 32'h1, 32'h387,
                  $sformatf("LANE_STATUS[%0d] of a disabled lane before the start", i));
