@@ -1470,7 +1470,7 @@ module fgx_top_tb;
         end
       end
       "lock":
-        if (last_delivered_g[lane] < stop_near_g[lane] - 8 * spacing - 8 || last_delivered_g[lane] > stop_near_g[lane] + 24)
+        if (last_delivered_g[lane] < stop_near_g[lane] - 8 || last_delivered_g[lane] > stop_near_g[lane] + 24)
           fail($sformatf("lane %0d lost lock and left after transmitter block %0d, expected near %0d",
                          lane, last_delivered_g[lane], stop_near_g[lane]));
       default: ;
@@ -2459,7 +2459,8 @@ module fgx_top_tb;
     check_group_events("valid gaps");
   endtask
 
-  // CRC errors, lost markers, a slip, loss of multiframe lock and loss of signal on members
+  // CRC errors, lost markers, a slip, OMF errors with good and bad CRCs, loss of multiframe lock and loss of
+  // signal on members
   task automatic run_faults();
     int     skew [LANES];
     longint frame_index;
@@ -2472,10 +2473,11 @@ module fgx_top_tb;
     wait_members(8'h3F, 2 * words_per_mf() + 1000, "group start");
     wait_cycles(50);
 
-    // Two CRC errors on lane 2: counted, and the lane stays in the group
+    // Two CRC errors on lane 2: counted, and the lane stays in the group. The second flips the OMF bit, and
+    // one OMF mismatch in a frame with a bad CRC must keep multiframe lock.
     frame_index = frame_ahead(2);
     stream[2].block_flip[frame_index * 8 + 1] = 66'(1) << 20;
-    stream[2].block_flip[(frame_index + 3) * 8 + 1] = 66'(1) << 21;
+    stream[2].block_flip[(frame_index + 3) * 8] = 66'(1) << 9;
 
     // Lane 1 misses one marker, then two in a row, and keeps frame lock
     stream[1].block_flip[(frame_index + 1) * 8] = 66'(1);
@@ -2493,6 +2495,8 @@ module fgx_top_tb;
     expect_reg(addr_lane_event(2), 32'h0, 32'hF, "lane 2 after clearing its CRC event");
     if (!member[1])
       fail("lane 1 left the group after two missed markers in a row");
+    if (!member[2])
+      fail("lane 2 left the group after one OMF mismatch in a frame with a bad CRC");
 
     // A member whose write side stops can hold the reads until its credits are spent, and then the release
     // waits for its leave rather than for an entry. No latency is taken until the faulty lanes are out.
@@ -2513,14 +2517,20 @@ module fgx_top_tb;
     leave_cause[3] = "lock";
     stop_near_g[3] = first_g_of_frame(slip_frame + 2);
 
-    // Lane 4 sees a wrong OMF in two frames in a row and loses multiframe lock
-    frame_index = stream[4].next_frame();
+    // Lane 4 sees a wrong OMF in frames 20 and 21, both with a bad CRC, and loses multiframe lock at the
+    // second frame start. Lane 2 leads lane 4, so the frame is taken from lane 2's stream.
+    frame_index = stream[2].next_frame();
     while (frame_index % FRAMES_PER_MF != 20)
       frame_index++;
-    stream[4].omf_flip[frame_index] = 1;
-    stream[4].omf_flip[frame_index + 1] = 1;
+    stream[4].block_flip[frame_index * 8] = 66'(1) << 9;
+    stream[4].block_flip[(frame_index + 1) * 8] = 66'(1) << 9;
     leave_cause[4] = "lock";
     stop_near_g[4] = first_g_of_frame(frame_index + 1);
+
+    // Lane 2 sees a wrong OMF in frame 20 with a good CRC and loses multiframe lock at that frame's CRC check
+    stream[2].omf_flip[frame_index] = 1;
+    leave_cause[2] = "lock";
+    stop_near_g[2] = first_g_of_frame(frame_index) + 2 * spacing;
 
     // Lane 5, the latest, goes silent: loss of signal, it leaves after its credits are spent
     wait_cycles(300);
@@ -2530,10 +2540,11 @@ module fgx_top_tb;
     expect_reg(addr_lane_status(5), 32'h4, 32'h4, "lane 5 loss of signal");
     stream[5].on = 1;
 
-    wait_members(8'h05, 3 * words_per_mf(), "faulty lanes out of the group");
+    wait_members(8'h01, 3 * words_per_mf(), "faulty lanes out of the group");
     measure_latency = 1;
     check_lane_status(0, 1, 1);
     expect_reg(addr_lane_event(1), 32'h4, 32'h4, "lane 1 lock lost");
+    expect_reg(addr_lane_event(2), 32'h4, 32'h4, "lane 2 lock lost");
     expect_reg(addr_lane_event(3), 32'h4, 32'h4, "lane 3 lock lost");
     expect_reg(addr_lane_event(4), 32'h4, 32'h4, "lane 4 lock lost");
     expect_reg(addr_lane_event(5), 32'h8, 32'h8, "lane 5 loss of signal");
