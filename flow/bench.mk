@@ -131,7 +131,7 @@ check-group-start: $(LATENCY_BENCH)
 # Directed cases at the top's ports: lock and multiframe start after loss of
 # signal, bit errors and slips, markers and calendars at a join, register
 # clears and the tags after learning
-DIRECTED_LOCK_RUNS := lock_los_rejoin lock_omf_error_a lock_omf_error_b lock_missing_marker lock_calendar_at_start
+DIRECTED_LOCK_RUNS := lock_los_rejoin lock_frame_slip lock_omf_error_a lock_omf_error_b lock_missing_marker lock_calendar_at_start
 DIRECTED_JOIN_RUNS := join_stale_marker event_clear_edge join_disable_race tag_after_learn
 DIRECTED_RUNS = $(DIRECTED_LOCK_RUNS) $(DIRECTED_JOIN_RUNS)
 

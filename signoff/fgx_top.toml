@@ -11,6 +11,16 @@ synth = "build/fgx_top/1_synth.v"
 odb = "build/fgx_top/7_feed.odb"
 gds = "build/fgx_top/7_feed.gds"
 
+# Directed cases. The design's list of runs is full at twelve, so they come
+# in as a second bench of the same top, where their faults count for
+# coverage and mutants; a release judges the design's twelve alone.
+[[extra_bench]]
+top = "fgx_top_tb"
+files = ["tb/fgx_top_tb.sv"]
+plusargs = ["+test=lock_los_rejoin", "+test=lock_frame_slip", "+test=lock_omf_error_a", "+test=lock_omf_error_b",
+            "+test=lock_missing_marker", "+test=lock_calendar_at_start", "+test=join_stale_marker",
+            "+test=event_clear_edge", "+test=join_disable_race", "+test=tag_after_learn"]
+
 # Modes
 [[mode]]
 name = "func"

@@ -1836,6 +1836,18 @@ module fgx_top_tb;
                      lane, data, snapshot_c, snapshot_cr, snapshot_rx, snapshot_use));
   endtask
 
+  // A lane that is not a member stops writing once its LANE_EN bit has been 0 at its input for two cycles
+  task automatic check_write_stopped(input logic [7:0] lanes, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i]) begin
+        read_reg(addr_lane_status(i), data);
+        if (data[9] || data[7])
+          fail($sformatf("%s: LANE_STATUS[%0d] = %h reads member %0d and write on %0d with the lane's LANE_EN bit 0: a lane that is not a member stops writing on a disable",
+                         what, i, data, data[9], data[7]));
+      end
+  endtask
+
   task automatic check_group_status(input logic [7:0] refused);
     logic [31:0] data;
     logic [7:0]  members;
@@ -3302,37 +3314,136 @@ module fgx_top_tb;
     check_group_status(8'h00);
   endtask
 
-  // One OMF bit error on lane 2 before multiframe lock, in frame 11 from 0 to 1 (A) or in frame 31 from 1 to 0
-  // (B), each failing the frame's CRC. Lanes 0 to 3 start in frame 2 and get frame lock in frame 3. Whenever
-  // the lanes start, each must start at a multiframe start, aligned with the others. Lane 2 is the latest,
-  // so that it can still join if it starts a multiframe after a group that started on an expiring marker.
+  // PCS slips of exactly one frame with pcs_valid high on lanes 4 to 7, the latest, so that every marker still
+  // falls where it is expected and the count is a frame off. Lanes 4 and 6 slip in the first half of a
+  // multiframe and see OMF 1 in the frame they count as frame 15, lanes 5 and 7 slip in the second half and
+  // see OMF 0 in the frame they count as frame 31. That good frame drops multiframe lock at once: the write
+  // side stops, the lane drains and leaves with frame lock kept, and it rejoins aligned at a later
+  // multiframe start.
+  task automatic run_lock_frame_slip();
+    int          skew [LANES];
+    int          marks [LANES];
+    int          leave_marks [LANES];
+    int          slip_lane [4];
+    int          slip_frame [4];
+    longint      mf;
+    longint      frame_index;
+    longint      drop_frame;
+    logic [7:0]  waiting;
+    int          start;
+    logic [31:0] data;
+    watchdog_cycles = 30000;
+    build_bench(1);
+    skew = '{4, 9, 0, 14, 30, 41, 52, 63};
+    far.load_calendar(0, 8'hFF, 16'h1500);
+    bring_up(skew, 8'hFF, 8'hFF);
+    wait_members(8'hFF, 3 * words_per_mf(), "group start");
+    wait_cycles(50);
+
+    // Each lane slips halfway through its frame, after block 2, so that no frame's CRC spans the slip. The
+    // group's reads wait for the leaves and not for entries, so the run takes no latency from here on.
+    measure_latency = 0;
+    for (int i = 0; i < LANES; i++) begin
+      marks[i] = joins[i];
+      leave_marks[i] = leaves[i];
+    end
+    slip_lane = '{4, 6, 5, 7};
+    slip_frame = '{4, 9, 20, 25};
+    mf = stream[7].next_frame() / FRAMES_PER_MF + 1;
+    foreach (slip_lane[k]) begin
+      int lane;
+      lane = slip_lane[k];
+      frame_index = mf * FRAMES_PER_MF + slip_frame[k];
+      drop_frame = (slip_frame[k] < 15) ? mf * FRAMES_PER_MF + 16 : (mf + 1) * FRAMES_PER_MF;
+      wait_sent(lane, first_g_of_frame(frame_index) + 4 * spacing);
+      stream[lane].g_next += 8 * spacing;
+      slipped[lane] = 1;
+      leave_cause[lane] = "lock";
+      stop_near_g[lane] = first_g_of_frame(drop_frame) + 2 * spacing;
+      note($sformatf("lane %0d slips by one frame at %s and sees a wrong OMF first at %s", lane,
+                     far_position(stream[lane].g_next - 8 * spacing), far_position(first_g_of_frame(drop_frame))));
+    end
+
+    // Out with frame lock and no write side, before any of them can restart
+    waiting = 8'hF0;
+    start = core_edges;
+    while (waiting != 0 && core_edges - start < 2 * words_per_mf()) begin
+      @(cycle_done);
+      for (int i = 4; i < LANES; i++)
+        if (leaves[i] != leave_marks[i])
+          waiting[i] = 0;
+    end
+    for (int i = 4; i < LANES; i++)
+      if (waiting[i])
+        fail($sformatf("lane %0d is still a member %0d cycles after its one-frame slip: a good frame whose OMF differs from the count, first at %s, drops multiframe lock, and the lane must drain and leave",
+                       i, core_edges - start, far_position(stop_near_g[i] - 2 * spacing)));
+    if (waiting == 0)
+      for (int i = 4; i < LANES; i++) begin
+        read_reg(addr_lane_status(i), data);
+        if (data[0] != 1'b1 || data[2] || data[7] || data[9])
+          fail($sformatf("LANE_STATUS[%0d] = %h after lane %0d left: expected frame lock without loss of signal, write on 0 and member 0",
+                         i, data, i));
+        expect_reg(addr_lane_event(i), 32'h4, 32'h4, $sformatf("lane %0d lock lost after a one-frame slip", i));
+      end
+
+    check_joins_aligned(8'hF0, marks, 5 * words_per_mf(), "rejoin after a one-frame slip");
+    wait_cycles(300);
+    for (int i = 0; i < LANES; i++)
+      check_lane_status(i, 1, 1);
+    for (int i = 0; i < 4; i++)
+      expect_reg(addr_lane_event(i), 32'h0, 32'h4, $sformatf("lane %0d lock kept", i));
+    check_group_status(8'h00);
+  endtask
+
+  // One OMF bit error on lanes 1 to 7 before multiframe lock, in frame 11 from 0 to 1 (A) or in frame 31 from 1
+  // to 0 (B), each failing the frame's CRC. The lanes start in frame 2 and get frame lock in frame 3. Whenever
+  // the lanes start, each must start at a multiframe start, aligned with the others. Lane 0 has no error and
+  // is the earliest, so that the others can still join if they start a multiframe after a group that started
+  // on its expiring marker.
   task automatic run_lock_omf_error(input bit in_frame_31);
-    int     skew [LANES];
-    int     marks [LANES];
-    longint error_frame;
+    int          skew [LANES];
+    int          marks [LANES];
+    longint      error_frame;
+    string       taken;
+    logic [31:0] data;
     watchdog_cycles = 24000;
     build_bench(1);
-    skew = '{6, 3, 11, 0, 0, 0, 0, 0};
-    far.load_calendar(0, 8'h0F, 16'h0F00);
+    skew = '{0, 7, 15, 10, 13, 9, 12, 17};
+    far.load_calendar(0, 8'hFF, 16'h0F00);
 
-    // Lane 2 may start a multiframe after the others, with the group started on an expiring marker, so the
+    // Lanes 1 to 7 may start a multiframe after lane 0, with the group started on an expiring marker, so the
     // run takes no latency
     measure_latency = 0;
-    bring_up(skew, 8'h00, 8'h0F);
+    bring_up(skew, 8'h00, 8'hFF);
     wait_cycles(100);
-    start_streams(skew, 8'h0F, 2);
+    start_streams(skew, 8'hFF, 2);
     error_frame = (stream[2].next_frame() / FRAMES_PER_MF) * FRAMES_PER_MF + (in_frame_31 ? 31 : 11);
-    stream[2].block_flip[error_frame * 8] = 66'(1) << 9;
-    note($sformatf("lane 2's OMF bit flipped at %s", far_position(first_g_of_frame(error_frame))));
+    for (int i = 1; i < LANES; i++)
+      stream[i].block_flip[error_frame * 8] = 66'(1) << 9;
+    note($sformatf("OMF bit of lanes 1 to 7 flipped at %s", far_position(first_g_of_frame(error_frame))));
     for (int i = 0; i < LANES; i++)
       marks[i] = joins[i];
 
-    check_joins_aligned(8'h0F, marks, 4 * words_per_mf(), "start after an OMF bit error");
-    wait_members(8'h0F, words_per_mf() + 600, "lanes 0 to 3 after an OMF bit error");
+    check_joins_aligned(8'hFF, marks, 4 * words_per_mf(), "start after an OMF bit error");
+    wait_members(8'hFF, words_per_mf() + 600, "eight lanes after an OMF bit error");
     wait_cycles(words_per_mf() / 2);
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < LANES; i++)
       check_lane_status(i, 1, 1);
-    expect_reg(addr_lane_event(2), 32'h1, 32'h1, "CRC error of lane 2's frame with the OMF bit error");
+
+    // Multiframe lock taken at the bad frame or at the frame after it is lost a few frames later, since the
+    // count is off. Every lane kept frame lock from frame 3 on, so none may have lost a lock.
+    if (in_frame_31)
+      taken = "at";
+    else
+      taken = "after";
+    for (int i = 0; i < LANES; i++) begin
+      read_reg(addr_lane_event(i), data);
+      if (data[0] != (i != 0))
+        fail($sformatf("LANE_EVENT[%0d] = %h: CRC error bit %0d, expected %0d", i, data, data[0], i != 0));
+      if (data[2])
+        fail($sformatf("LANE_EVENT[%0d] = %h: lock lost, so lane %0d took multiframe lock %s frame %0d, whose OMF bit error failed its CRC, while it must come from two good frames in a row, OMF 1 then OMF 0",
+                       i, data, i, taken, error_frame % FRAMES_PER_MF));
+    end
   endtask
 
   // Lane 5 leaves and is enabled again, keeping its locks. Just after its frame-31 marker its PCS slips by 52
@@ -3690,11 +3801,13 @@ module fgx_top_tb;
     wait_members(8'h07, words_per_mf() + 600, "lane 3 removed");
     wait_cycles(100);
 
-    // The group empties
+    // The group empties, and every write side stops
     for (int i = 0; i < 3; i++)
       leave_cause[i] = "disable";
     set_lane_en(8'h00);
     wait_members(8'h00, words_per_mf() + 600, "group emptied");
+    wait_cycles(20);
+    check_write_stopped(8'h0F, "group emptied");
     wait_cycles(words_per_mf() / 4);
 
     // Enabled again, lane 3 restarts at its next multiframe start, in block 1 of its word
@@ -3838,7 +3951,7 @@ module fgx_top_tb;
   // Lanes 0 to 2 run, and lanes 5 and 6 lead them by about 65 entries and take turns at being added. In each
   // turn the LANE_EN write that disables the added lane again is timed against the aligner's decision of the
   // boundary read that joins it, over six alignments. Either the disable wins and the lane does not join, or
-  // the lane joins, keeps writing and leaves at the next boundary.
+  // the lane joins, keeps writing and leaves at the next boundary. Out of the group, its write side stops.
   task automatic run_join_disable_race();
     int skew [LANES];
     int offsets [6];
@@ -3865,6 +3978,11 @@ module fgx_top_tb;
     if (lane >= 0 && member[lane])
       fail($sformatf("lane %0d joined while its LANE_EN bit was being cleared and did not leave at the next boundary read",
                      lane));
+    else if (lane >= 0) begin
+      while (core_edges < boundary_cycle + 20)
+        @(cycle_done);
+      check_write_stopped(8'(1) << lane, $sformatf("lane %0d after it left at the boundary read", lane));
+    end
     lane = -1;
   endtask
 
@@ -3929,6 +4047,10 @@ module fgx_top_tb;
         drained = 1;
       end
     end
+
+    // A lane that did not join stops writing
+    if (joins[lane] == mark)
+      check_write_stopped(8'(1) << lane, $sformatf("lane %0d not joined, LANE_EN bit cleared on edge %0d", lane, written));
   endtask
 
   // Eight lanes start together on calendar A, and lane 7 is later removed and added again. After each join
@@ -3989,6 +4111,7 @@ module fgx_top_tb;
       "axi":            run_axi();
       "protocol":       run_protocol();
       "lock_los_rejoin":        run_lock_los_rejoin();
+      "lock_frame_slip":        run_lock_frame_slip();
       "lock_omf_error_a":       run_lock_omf_error(0);
       "lock_omf_error_b":       run_lock_omf_error(1);
       "lock_missing_marker":    run_lock_missing_marker();
