@@ -491,8 +491,9 @@ says so, to *Itzehoe-FGX specification*.
      - Loss of signal drops both locks. A good frame whose OMF differs from
        the count drops multiframe lock.
      - fixed in the interface and the locator RTL (release 1.2)
-     - ``make check-directed`` (``lock_los_rejoin``), which failed on
-       release 1.1's RTL
+     - ``make check-directed`` (``lock_los_rejoin``, and
+       ``lock_frame_slip`` for a count a frame off with valid high), which
+       failed on release 1.1's RTL
    * - D2
      - high
      - Before multiframe lock, one bit error turns frame 11's OMF into 1, or

@@ -1414,9 +1414,14 @@ finish within the 40 s that the sign-off's bench allows.
        and W before AW, held responses, a read and a write of one register
        in the same cycle
 
-``test=protocol`` is in the bench but not yet in the sign-off's list of runs
-(row F12). Cases that the review table lists as planned are not in the bench
-yet: a
+``make check-directed`` adds ten directed runs (rows D1 to D8): a loss of
+signal that returns a frame out of step, OMF bit errors before multiframe
+lock, slips of one frame and of 52 blocks, streams that start in frame 31, a
+restarted write side, a W1C clear at an event's edge, a disable that meets a
+join, and the tags after a frame is learned. They count for coverage and
+mutants as an extra bench, but not at a release, since the sign-off's list
+holds twelve runs. Cases that the review table lists as planned are not in
+the bench yet: a
 start with a lane beyond the tolerance (the earlier lane runs, the other is
 refused) and with a lane without signal (M7), a refusal retried by
 rewriting ``LANE_EN`` (M5), a C bit error in the block that a join reads

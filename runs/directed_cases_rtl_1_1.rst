@@ -79,6 +79,23 @@ block 2 of frame 0 and on slots 1 to 4 in the first multiframe.
 With the same bench, the nine runs of ``make check-latency`` and the four
 of ``make check-group-start`` still pass on release 1.1's RTL.
 
+On the mended RTL (ffda45a) the nine runs pass. Its first mutants run at
+the top left six survivors in the new locator and buffer terms (the
+multiframe lock taken without frame lock, the drop on a good frame's OMF, a
+frame counted good without its CRC, and the disable of a lane that is not a
+member). A tenth run, ``lock_frame_slip`` (lanes 4 to 7 slip exactly one
+frame with valid high, so the count is a frame off and only a good frame's
+OMF shows it), and checks added to ``lock_omf_error_a`` and ``_b`` (eight
+lanes, no lock-lost event on any) and to ``join_disable_race`` and
+``join_stale_marker`` (a disabled lane that is not a member reads write on
+0) catch all six, each shown on a hand-made copy of its mutant; the runs
+also count for the sign-off's coverage and mutants as an extra bench, and
+the top's mutants then read 30 of 30 and 20 of 20 with no survivor.
+``lock_frame_slip`` fails on release 1.1's RTL too, whose lanes keep both
+locks after the slip::
+
+   BENCH FAIL cycle 10728: lane 4 is still a member 5376 cycles after its one-frame slip
+
 Not covered: the runs use N = 1 and depth 320 only. In ``lock_los_rejoin``
 the 5,544-block case is driven on lane 5 rather than on lane 2, because a
 second loss on lane 2 would undo the first one's offset on release 1.1's

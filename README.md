@@ -27,9 +27,10 @@ review, rows D1 to D8): the locks after a loss of signal, one OMF bit error
 before multiframe lock, a multiframe start without its marker, the calendar
 at a join right after frame lock, a marker from an earlier run of the write
 side, a W1C clear at an event's edge, a disable that meets a join, and the
-client tags right after a frame is learned. The nine runs of `make
+client tags right after a frame is learned. The ten runs of `make
 check-directed` failed on release 1.1's RTL (run record
-directed_cases_rtl_1_1) and pass on main's. The interface, the
+directed_cases_rtl_1_1) and pass on main's; they also count for the
+sign-off's coverage and mutants as an extra bench. The interface, the
 specification and the reference model state the new rules; the main one is
 that multiframe lock comes only from two good frames in a row, so a lane's
 first multiframe start is a multiframe later than before. The lane, the
@@ -186,9 +187,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   bench runs at their skews. Release 1.1 made it a scripted functional
   patch (stage `7_patch`) on release 1.0.1's routed top, checked by the
   stage itself and by sign-off's `[frozen]` and equivalence checks.
-- The directed cases of release 1.2 (design review rows D1 to D8): the nine
+- The directed cases of release 1.2 (design review rows D1 to D8): the ten
   runs of `make check-directed`, in CI and in `make signoff`, failed on
-  release 1.1's RTL and pass on main's.
+  release 1.1's RTL and pass on main's. The sign-off's `test=faults` drives
+  both loss rules of multiframe lock and the single bad frame that keeps it.
 - The north band's unfed VSS rail: rail feeds on the routed top, since
   release 1.2 the flow's last stage (`7_feed`, `flow/lib/rail_feed.py`),
   read back by `make check-rail-feed`, which fails on the unfed start and
