@@ -362,3 +362,13 @@ diagnosis and what followed.
      -
      -
      -
+   * - lane_trial_1_2
+     - ``fgx_lane``
+     - 2a1eacd
+     - global route; detailed route unfinished after 3 h (11 violations)
+     - -2.2 (global route)
+     - -4.2
+     - +6.1
+     - 0
+     - 11 (router's count)
+     - 12,289 cells after synthesis, 60.1% utilized

@@ -170,9 +170,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   review's cases and the protocol models' findings (Itzehoe-FGX design review).
 - Two Rumur models (`make model`, outside CI) and the Python reference model.
 - RTL of both levels, frozen, with coverage in CI from freeze on.
-- The self-checking bench: nine runs, about 26 s together. Mutants in CI: the
-  bench catches 30 of 30 and 20 of 20 at the top and meets both bars at the
-  lane; the lane's three survivors need a spacing of 0 or a join of a member,
+- The self-checking bench: twelve sign-off runs, and the ten directed runs
+  as an extra bench for coverage and mutants. Mutants in CI: the bench
+  catches 30 of 30 and 20 of 20 at the top and meets both bars at the lane;
+  the lane's three survivors need a spacing of 0 or a join of a member,
   which the interface rules out.
 - Release 1.0 (f5b1c8c), release 1.0.1 (4c227eb) and release 1.1
   (fcdb658): each one `make signoff` from an empty build folder, both
@@ -245,7 +246,14 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   from one `make signoff`, the hand-off views and the skew allowed between
   the `axi_clk` and `core_clk` pins (Itzehoe-FGX integration notes, Clocks)
   are still to come. The flow's `7_feed` stage and `make
-  check-clock-pin-skew` have not yet run on a routed top.
+  check-clock-pin-skew` have not yet run on a routed top. The record check
+  needs new figures before the clean rebuild: the workload run's cycles
+  rose from 2,409 to 5,097 and the lane's cells from 12,037 to 12,289.
+- The lane's trial layout of release 1.2 (run record lane_trial_1_2) had no
+  overflow and -2.2 ps of setup on three input-port paths at global route,
+  and its detailed route was still on 11 violations in the router's
+  stubborn-tile passes after 3 hours at 8 threads, where release 1.1's lane
+  routed clean in 114 minutes; their place was not read.
 - The directed cases use N = 1 and depth 320 only. `lock_los_rejoin` drives
   its 5,544-block loss on lane 5 rather than on lane 2, and
   `join_disable_race` pauses every lane for one word to reach the even
