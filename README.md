@@ -316,8 +316,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   pause in which a late lane is refused, as in `test=skew_limit`). The
   stall margin is then spent, and a member that goes silent overflows it
   (Itzehoe-FGX specification, Group start).
-- The group-start runs of the top's bench repeat some lines of each other,
-  which the `duplicates` tool lists.
+- The group-start runs and the directed runs of the top's bench repeat
+  some setup lines of each other and of the older runs, which the
+  `duplicates` tool lists (28 runs of lines in `tb/fgx_top_tb.sv` against
+  release 1.1).
 - The flow gives `scan_en`, `test_mode` and the reset pins two cycles at the
   top in the flow's SDC only. The sign-off modes hold them by case analysis,
   and the scan shift bench asserts that they change only in 10 ns shift
