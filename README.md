@@ -259,9 +259,11 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   `join_disable_race` pauses every lane for one word to reach the even
   offsets of its sweep (run record directed_cases_rtl_1_1).
 - A lane's first multiframe start now comes a multiframe after it gains
-  multiframe lock, so the sign-off's twelve runs take longer: 47 to 51 s
-  together on the loaded machine, over the 40 s that the bench should keep;
-  their time on an idle machine was not measured.
+  multiframe lock, so the sign-off's twelve runs take longer: 45 s together
+  with seven of the machine's fifteen cores free (`signoff run --only
+  design,bench -j 4` at e64559b), over the 40 s that the bench should keep,
+  where release 1.1's stayed under it; on a fully idle machine they were
+  not timed.
 - The top's ECO takes three rounds, each routing again the nets near what
   it changed (run record top_slew_round3). A round's reroute can add
   capacitance beside a span that it did not change; the third round left
