@@ -235,7 +235,7 @@ $(1)/5_1_global_route.odb: $(1)/5_1_global_route.stamp $(TYPICAL_LIBS)
 	@$(call CLOCK_SLEW_ESTIMATE,$(1),$(2),5_1_global_route,global_route)
 
 $(1)/5_2_route.stamp: FORCE $(1)/5_1_global_route.odb
-	$$(call stamp,$(1)/5_1_global_route.odb $(FLOW_LIB) flow/lib/detail_route.tcl)
+	$$(call stamp,$(1)/5_1_global_route.odb $(FLOW_LIB) flow/lib/detail_route.tcl flow/$(2)/setup.tcl)
 
 $(1)/5_2_route.odb: $(1)/5_2_route.stamp
 	@echo "detailed route of $(2)"
