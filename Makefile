@@ -61,24 +61,32 @@ handoff: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(MODE_SDC_FILES) build/fgx_lane/6
 
 # Every level rebuilt to GDS, the sign-off command at each, then the
 # project's own checks. Every step runs; any failure fails the target.
-OWN_CHECKS := check-lane check-rail-feed check-top-final check-top-clock check-top-views check-top-abstract check-neighbour-bus \
-  check-flat check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-directed check-latency-gates \
-  check-power-sources check-clock-pin-skew
+# Two streams, layout and simulation, which share no target
+LAYOUT_CHECKS := check-lane check-rail-feed check-top-final check-top-clock check-top-views check-top-abstract \
+  check-neighbour-bus check-flat check-power-sources check-clock-pin-skew
+SIMULATION_CHECKS := check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-directed \
+  check-latency-gates
+OWN_CHECKS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS)
 
 # The own checks read only the build and hand-off folders, so they run
-# beside the two sign-off runs, into a log that is printed when both end.
+# beside the two sign-off runs, into logs that are printed when all end.
 # The sign-off runs take SIGNOFF_JOBS cores, so that with the checks' own
 # THREADS the machine's cores are not oversubscribed.
 SIGNOFF_JOBS ?= 6
+own_check_stream = ( own=0; for check in $(1); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; own=1; }; \
+	done; exit $$own ) > build/signoff/own_checks_$(2).log 2>&1
 
 signoff: handoff $(TOP_BUILD)/1_synth.v
 	@mkdir -p build/signoff; status=0; \
-	( own=0; for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; own=1; }; \
-	done; exit $$own ) > build/signoff/own_checks.log 2>&1 & own_checks=$$!; \
+	$(call own_check_stream,$(LAYOUT_CHECKS),layout) & layout_checks=$$!; \
+	$(call own_check_stream,$(SIMULATION_CHECKS),simulation) & simulation_checks=$$!; \
 	signoff run signoff/fgx_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/fgx_lane || status=1; \
 	signoff run signoff/fgx_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fgx_top || status=1; \
-	wait $$own_checks || status=1; \
-	echo "== own checks (build/signoff/own_checks.log)"; cat build/signoff/own_checks.log; \
+	wait $$layout_checks || status=1; \
+	wait $$simulation_checks || status=1; \
+	for stream in layout simulation; do \
+	  echo "== own checks, $$stream (build/signoff/own_checks_$$stream.log)"; cat build/signoff/own_checks_$$stream.log; \
+	done; \
 	python3 scripts/find_withdrawn.py build/fgx_lane build/fgx_top $(HANDOFF) || status=1; \
 	exit $$status
