@@ -1476,8 +1476,8 @@ reads, and the figure is the number of cycles from that entry's report to
 the read. The group start on the last lane's marker, the end of a pause for
 a late lane and a member out of credit under valid gaps are all measured in
 this way. For example, in ``test=group_enable`` the last marker, lane 1's,
-is reported in cycle 3458, all eight lanes join with the read in cycle
-3460, and the first ``cli_valid`` leaves five cycles after that read.
+is reported in cycle 6146, all eight lanes join with the read in cycle
+6148, and the first ``cli_valid`` leaves five cycles after that read.
 
 A release that waits for something other than an entry is not free of
 contention, and it is left out. Two such cases are the leave of a member
@@ -1534,25 +1534,25 @@ With the corrected group start, ``make check-latency`` gives on the RTL:
      - 7
    * - ``test=phy_add_remove`` (E2)
      - 2
-     - 111,643
+     - 90,139
      - 2
      - 5
      - 7
    * - ``test=valid_gaps``
      - 211
-     - 8,392
+     - 8,376
      - 2
      - 5
      - 7
    * - ``test=faults``
      - 1
-     - 45,094
+     - 30,681
      - 2
      - 5
      - 7
    * - ``test=skew_limit``
      - 4
-     - 18,781
+     - 18,777
      - 2
      - 5
      - 7
@@ -1570,7 +1570,7 @@ With the corrected group start, ``make check-latency`` gives on the RTL:
      - 7
    * - ``test=axi``
      - 1
-     - 14,574
+     - 708
      - 2
      - 5
      - 7

@@ -564,7 +564,7 @@ module fgx_top_tb;
   // Run settings
   string test_name = "workload";
   real   period_ns = 0.909;
-  real   drive_ns = 0.18;
+  real   drive_ns = 0.454;
   int    depth = 320;
   int    spacing_n = 1;
   int    spacing = 21;
@@ -584,7 +584,10 @@ module fgx_top_tb;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ns = (period_ps / 2) / 1000.0;
     low_ns = (period_ps - period_ps / 2) / 1000.0;
-    drive_ns = period_ps / 5 / 1000.0;
+
+    // Inputs change at the falling edge, which the simulator evaluates anyway. A drive time of their own
+    // would cost every cycle a third evaluation of the design, about a quarter of the run time.
+    drive_ns = high_ns;
     axi_rise = 1'b1;
     #1;
     forever begin
@@ -780,7 +783,7 @@ module fgx_top_tb;
     return 128 * spacing;
   endfunction
 
-  // Cycle loop: sample at the edge, drive a little after it
+  // Cycle loop: sample at the rising edge, drive at the falling edge
   initial begin : cycle_loop
     logic [1055:0] words;
     logic [7:0]    valids;
@@ -2124,15 +2127,15 @@ module fgx_top_tb;
       end
   endtask
 
-  // Lanes just enabled must reach frame lock within six frames. If they do not, a core reset lets the
-  // run go on, since the core then takes OH_SPACING as well.
-  task automatic check_locked(input int lane, input string what);
+  // Lanes just enabled must reach frame lock within the given number of frames. If they do not, a core reset
+  // lets the run go on, since the core then takes OH_SPACING as well.
+  task automatic check_locked(input int lane, input int frames, input string what);
     logic [31:0] data;
-    wait_cycles(6 * 4 * spacing);
+    wait_cycles(frames * 4 * spacing);
     read_reg(addr_lane_status(lane), data);
     if (!data[0]) begin
       fail($sformatf("%s: lane %0d has no frame lock %0d cycles after it was enabled with OH_SPACING %0d written while no lane was enabled",
-                     what, lane, 6 * 4 * spacing, spacing_n));
+                     what, lane, frames * 4 * spacing, spacing_n));
       core_reset_pulse(16);
       start_streams(last_skew, last_streams);
       wait_cycles(6 * 4 * spacing);
@@ -2554,6 +2557,11 @@ module fgx_top_tb;
 
     wait_members(8'h01, 3 * words_per_mf(), "faulty lanes out of the group");
     measure_latency = 1;
+
+    // Lane 6 comes up disabled, 90 entries behind lane 5, the latest lane, and takes its locks while the
+    // others relock
+    stream[6].g_next = stream[5].g_next - 180;
+    stream[6].on = 1;
     check_lane_status(0, 1, 1);
     expect_reg(addr_lane_event(1), 32'h4, 32'h4, "lane 1 lock lost");
     expect_reg(addr_lane_event(2), 32'h4, 32'h4, "lane 2 lock lost");
@@ -2563,8 +2571,12 @@ module fgx_top_tb;
     for (int i = 0; i < 6; i++)
       clear_lane_events(i);
 
-    // Every lane rejoins through a new join
+    // Every lane rejoins through a new join. Lane 6 is enabled at once, ahead of its multiframe start 100
+    // entries after that boundary, because enabled later it would wait a multiframe for the next one.
     wait_members(8'h3F, 3 * words_per_mf(), "lanes back after the faults");
+    set_lag(6, 100);
+    mark = joins[6];
+    set_lane_en(8'h7F);
     wait_cycles(300);
     for (int i = 0; i < 6; i++)
       check_lane_status(i, 1, 1);
@@ -2574,10 +2586,6 @@ module fgx_top_tb;
     // Lane 6 trails the read point by 100 and loses its signal while the group waits for its marker. The
     // pause ends with its refusal, not with a marker, so the run takes no latency from here on.
     measure_latency = 0;
-    stream[6].g_next = level_g() - 200;
-    stream[6].on = 1;
-    mark = joins[6];
-    set_lane_en(8'h7F);
     wait_group_paused(4);
     stream[6].on = 0;
     wait_cycles(300);
@@ -2807,8 +2815,11 @@ module fgx_top_tb;
       write_reg(ADDR_OH_SPACING, spacing_n);
     end
 
+    // The last OH_SPACING write restarted the search after the streams had passed frame 31, which would hold
+    // multiframe lock off for a multiframe, so the streams start again five frames ahead of a multiframe start
+    start_streams(skew, 8'h1F);
     set_lane_en(8'h1F);
-    check_locked(1, "after the AXI resets");
+    check_locked(1, 6, "after the AXI resets");
     wait_members(8'h1F, 3 * words_per_mf(), "group start");
     wait_cycles(300);
 
@@ -3056,17 +3067,18 @@ module fgx_top_tb;
     write_reg(ADDR_LANE_EN, 32'h0);
 
     // A search that starts in frame 3 of a multiframe, with the marker in block 1 on half of the lanes, gives
-    // frame lock but no multiframe lock before frame 0 of the next multiframe
+    // frame lock within three frames but no multiframe lock before frame 0 of the next multiframe
     start_streams(skew, 8'hFF, 3);
     restart_search();
     set_lane_en(8'hFF);
-    check_locked(0, "N = 2 written with the core running");
+    check_locked(0, 3, "N = 2 written with the core running");
     for (int i = 0; i < LANES; i++)
       expect_reg(addr_lane_status(i), 32'h1, 32'h7, $sformatf("LANE_STATUS[%0d] in frame lock at N = 2 before a multiframe start", i));
 
-    // Events, with every lane locked: CRC errors on lane 1, loss of signal on lane 2
+    // Events, with every lane locked: CRC errors on lane 1, loss of signal on lane 2. The streams start four
+    // frames ahead of a multiframe start, which leaves the search a frame to spare before frame 31.
     set_lane_en(8'h00);
-    start_streams(skew, 8'hFF);
+    start_streams(skew, 8'hFF, -4);
     restart_search();
     set_lane_en(8'hFF);
     wait_cycles(6 * 4 * spacing);
@@ -3166,12 +3178,14 @@ module fgx_top_tb;
     far.cr = 1;
     wait_cal_ca(1, 2 * words_per_mf(), "E2 add request");
     far.c = 1;
-    wait_calendar(0, 1, 2 * words_per_mf(), "E2 add switch");
 
-    // Calendar A without lane 2; after the switch the far end reloads B without it too
-    wait_cycles(20);
+    // The far end asks for calendar A without lane 2 from the first frame that it sends on B. A request a few
+    // frames later misses the first entries of that multiframe and waits a multiframe longer for its CA.
+    // After the switch the far end reloads B without lane 2 too.
+    wait_frame_built((far.newest_frame / FRAMES_PER_MF + 1) * FRAMES_PER_MF);
     far.load_calendar(0, 8'hFB, 16'h0700);
     far.cr = 0;
+    wait_calendar(0, 1, 2 * words_per_mf(), "E2 add switch");
     wait_cal_ca(0, 2 * words_per_mf(), "E2 remove request");
     far.c = 0;
     far.load_calendar(1, 8'hFB, 16'h0600);

@@ -171,7 +171,9 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - Two Rumur models (`make model`, outside CI) and the Python reference model.
 - RTL of both levels, frozen, with coverage in CI from freeze on.
 - The self-checking bench: twelve sign-off runs, and the ten directed runs
-  as an extra bench for coverage and mutants. Mutants in CI: the bench
+  as an extra bench for coverage and mutants. The twelve runs take about 31 s
+  together, timed one at a time on this machine with another job on half
+  its cores, under the 40 s that the bench keeps. Mutants in CI: the bench
   catches 30 of 30 and 20 of 20 at the top and meets both bars at the lane;
   the lane's three survivors need a spacing of 0 or a join of a member,
   which the interface rules out.
@@ -258,12 +260,6 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   its 5,544-block loss on lane 5 rather than on lane 2, and
   `join_disable_race` pauses every lane for one word to reach the even
   offsets of its sweep (run record directed_cases_rtl_1_1).
-- A lane's first multiframe start now comes a multiframe after it gains
-  multiframe lock, so the sign-off's twelve runs take longer: 45 s together
-  with seven of the machine's fifteen cores free (`signoff run --only
-  design,bench -j 4` at e64559b), over the 40 s that the bench should keep,
-  where release 1.1's stayed under it; on a fully idle machine they were
-  not timed.
 - The top's ECO takes three rounds, each routing again the nets near what
   it changed (run record top_slew_round3). A round's reroute can add
   capacitance beside a span that it did not change; the third round left
