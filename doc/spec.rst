@@ -1370,8 +1370,8 @@ finish within the 40 s that the sign-off's bench allows.
        the group and 1, 10 and 200 entries behind it, a lane that goes silent
        before its removal, no client block lost or reordered (R2, R3, R5)
    * - ``test=valid_gaps``
-     - PCS valid at about 71% with gaps and spacing N = 2, half the lanes
-       starting in block 1, a calendar switch (R1, R2)
+     - PCS valid in five cycles of seven (71%) on every lane, each lane's
+       gaps at its own phase, skews spread over 300 blocks (R1, R2)
    * - ``test=faults``
      - CRC errors, missed markers, a slip, loss of multiframe lock, three
        missed markers while words keep coming, the latest lane going silent,

@@ -155,7 +155,7 @@ of tolerance at 256 entries against the planned 328 ns, and 352 ns at 320
 the estimate, and no logic was added to reach it.
 
 The bench figures come from `signoff run signoff/fgx_top.toml --only
-design,bench`, which passes all nine runs. Coverage is 100% of lines at both
+design,bench`, which passes all twelve runs. Coverage is 100% of lines at both
 levels and 99.4% (top) and 99.1% (lane) of branches. The sign-off's bench
 may not reach inside the design, so its latency figures are the sum at the
 top's ports (7 cycles) split by the other part's designed value. `make
