@@ -94,10 +94,11 @@ set scan_enable_fanout 24
 
 # Routing: the stock adjustment, M2 crowded by the cell pins a little more
 set route_adjustments {M2 0.35 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
-# Detailed route: six passes. From release 1.2's RTL the router's passes
-# left 7,343, 1,445, 1,042, 117, 39 and 15 markers at 8 threads, and then
-# spent over two hours of single-threaded stubborn-tile passes on 11 (run
-# record lane_trial_1_2); the ECO routes the markers' nets again instead
+# Detailed route stops after its passes 0 to 6. From release 1.2's RTL they
+# left 7,343, 1,445, 1,042, 117, 39, 15 and 11 markers at 8 threads, all 11
+# at the tagger's calendar clock gates, and the router's stubborn-tile passes
+# then spent over an hour each on them, single-threaded. The ECO routes the
+# markers' nets again instead.
 set route_passes 6
 # Fill in every Vt, since a filler must match the implant of its neighbours
 set fill_cells {}

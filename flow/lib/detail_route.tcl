@@ -8,8 +8,9 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 
 if {![grt::have_routes]} { error "5_1_global_route.odb holds no global routes" }
-# A level may stop the router before its stubborn-tile passes (route_passes
-# in its setup); the markers left are the ECO's
+# A level may stop the router before its stubborn-tile passes: with
+# route_passes in its setup, the passes 0 to route_passes run, and the
+# markers left are the ECO's
 if {![info exists route_passes]} { set route_passes 64 }
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_passes -verbose 1
 set markers 0
