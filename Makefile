@@ -73,6 +73,8 @@ OWN_CHECKS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS)
 # The sign-off runs take SIGNOFF_JOBS cores, so that with the checks' own
 # THREADS the machine's cores are not oversubscribed.
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 own_check_stream = ( own=0; for check in $(1); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; own=1; }; \
 	done; exit $$own ) > build/signoff/own_checks_$(2).log 2>&1
@@ -81,8 +83,8 @@ signoff: handoff $(TOP_BUILD)/1_synth.v
 	@mkdir -p build/signoff; status=0; \
 	$(call own_check_stream,$(LAYOUT_CHECKS),layout) & layout_checks=$$!; \
 	$(call own_check_stream,$(SIMULATION_CHECKS),simulation) & simulation_checks=$$!; \
-	signoff run signoff/fgx_lane.toml -j $(SIGNOFF_JOBS) --out build/signoff/fgx_lane || status=1; \
-	signoff run signoff/fgx_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/fgx_top || status=1; \
+	signoff run signoff/fgx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fgx_lane || status=1; \
+	signoff run signoff/fgx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fgx_top || status=1; \
 	wait $$layout_checks || status=1; \
 	wait $$simulation_checks || status=1; \
 	for stream in layout simulation; do \
