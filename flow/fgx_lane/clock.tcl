@@ -43,6 +43,8 @@ puts [balance_gated_branches $macro_clock_lead $branch_tolerance $clock_delay_ce
   $branch_gates_a_net $gate_hoist_levels]
 report_branch_arrivals
 
+puts "gated clock nets freed of the double-spacing rule: [free_gated_rules]"
+
 # Scan links that cross leaves of the tree are the ones that need hold buffers
 puts "scan links between clock leaves: [scan_reorder $build/reports/scan_chains.txt $scan_band_height $build/reports/4_cts.scan_chains.txt $scan_reset_port]"
 

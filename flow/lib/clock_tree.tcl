@@ -104,6 +104,21 @@ proc gate_above {net} {
   return ""
 }
 
+# Gated trees without the tree builder's double-spacing rule. Their nets are
+# short, and a block's gated roots can stand together: in the lane the 40
+# calendar trees' roots and splits share 8 x 8 um beside the calendar's
+# registers, where the rule left markers that no pass of the router cleared.
+# Returns the number of nets freed.
+proc free_gated_rules {} {
+  set freed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [gate_above $net] eq ""} continue
+    $net setNonDefaultRule NULL
+    incr freed
+  }
+  return $freed
+}
+
 proc is_clock_buffer {inst} {
   regexp {^(clkbuf|delaybuf|clock_delay|clock_leaf_delay)} [$inst getName]
 }
