@@ -364,11 +364,11 @@ diagnosis and what followed.
      -
    * - lane_trial_1_2
      - ``fgx_lane``
-     - 2a1eacd
-     - global route; detailed route unfinished after 3 h (11 violations)
-     - -2.2 (global route)
-     - -4.2
+     - 2a1eacd, 816952d, a7e7eb2
+     - detailed route stuck on 11 markers at the calendar trees' roots; without the double-spacing rule on gated trees, clean in 24 min, ECO, views, sign-off (FAIL: slack, electrical)
+     - +5.0 (flow), -4.9 (sign-off)
+     - -120.5 (sign-off)
      - +6.1
      - 0
-     - 11 (router's count)
-     - 12,289 cells after synthesis, 60.1% utilized
+     - 0 after detailed route
+     - 12,289 cells after synthesis, 60.0% utilized

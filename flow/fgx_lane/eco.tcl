@@ -11,6 +11,8 @@
 set eco_clock_slew_ps 0
 set eco_clock_upsize {ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4}
 
-# Setup is repaired by sizing and Vt only, to 5 ps: sign-off read one PCS
-# input 1.5 ps worse than the flow's extraction had
-set eco_setup_margin 5
+# Setup is repaired by sizing and Vt only, to 15 ps. The input ports' budget
+# counts from the register nearest the mean clock arrival, and sign-off's
+# extraction puts that mean 10 ps later than the flow's: with 5 ps to spare
+# here, 51 PCS inputs read up to -4.9 ps at sign-off.
+set eco_setup_margin 15

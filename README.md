@@ -20,7 +20,8 @@ record rail_feed_trial_1_1).
 ## Status
 
 **Release 1.2 is in progress on main: its RTL, bench and documents have
-landed, and neither level has been laid out from it or signed off.** It
+landed, the lane has been laid out from it in a trial, and neither level
+is signed off.** It
 mends eight faults of release 1.1's RTL that misalign or mis-tag client
 data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
 review, rows D1 to D8): the locks after a loss of signal, one OMF bit error
@@ -243,19 +244,31 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 
 ### Open
 
-- Release 1.2 is not laid out or signed off: both levels' new place and
-  route, sign-off, the figures in `runs/signoff.csv`, the clean rebuild
-  from one `make signoff`, the hand-off views and the skew allowed between
-  the `axi_clk` and `core_clk` pins (Itzehoe-FGX integration notes, Clocks)
-  are still to come. The flow's `7_feed` stage and `make
-  check-clock-pin-skew` have not yet run on a routed top. The record check
-  needs new figures before the clean rebuild: the workload run's cycles
-  rose from 2,409 to 5,097 and the lane's cells from 12,037 to 12,289.
-- The lane's trial layout of release 1.2 (run record lane_trial_1_2) had no
-  overflow and -2.2 ps of setup on three input-port paths at global route,
-  and its detailed route was still on 11 violations in the router's
-  stubborn-tile passes after 3 hours at 8 threads, where release 1.1's lane
-  routed clean in 114 minutes; their place was not read.
+- Release 1.2 is not signed off: the top's place and route on the new
+  lane, sign-off at both levels, the figures in `runs/signoff.csv`, the
+  clean rebuild from one `make signoff`, the hand-off views and the skew
+  allowed between the `axi_clk` and `core_clk` pins (Itzehoe-FGX
+  integration notes, Clocks) are still to come. The flow's `7_feed` stage
+  and `make check-clock-pin-skew` have not yet run on a routed top. The
+  record check needs new figures before the clean rebuild: the workload
+  run's cycles rose from 2,409 to 5,097 and the lane's cells from 12,037 to
+  12,289.
+- The lane's trial layout of release 1.2 (run record lane_trial_1_2): its
+  detailed route stayed on 11 markers where the roots of the tagger's 40
+  gated calendar trees stand together with the tree builder's
+  double-spacing rule. The clock-tree stage now takes that rule off the
+  nets below a clock gate, and the lane then routed clean in 24 minutes at
+  8 threads (release 1.1's took 114). The router also stops after its pass
+  6 now and leaves what remains to the ECO. Sign-off on that lane failed
+  two checks: setup on 51 PCS inputs (-4.9 ps at SS, where the flow read
+  +5.0 ps, because sign-off's extraction puts the mean clock arrival, from
+  which the port budget counts, 10 ps later) and slew on 17 test-enable
+  pins of the synchronizers' clock gates (334 ps at FF against 320, one
+  buffer driving 98 of them). With the ECO's setup margin at 15 ps the
+  setup check passed in a second sign-off run; the slew is not yet closed.
+- The top's trial on that lane was in its detailed route when this README
+  was written (first pass: 8,251 violations after about 50 minutes at 8
+  threads).
 - The directed cases use N = 1 and depth 320 only. `lock_los_rejoin` drives
   its 5,544-block loss on lane 5 rather than on lane 2, and
   `join_disable_race` pauses every lane for one word to reach the even
