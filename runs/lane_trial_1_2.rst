@@ -156,8 +156,9 @@ lane's sign-off, in a build of its own:
    * - margin 15 ps, 10% slew repair, and a new scan-enable tree (24 loads a
        leaf) on every net that drives more SE pins than that (3 nets, 10
        buffers)
-     - the ECO's route of 775 nets stood on 11 markers after its sixth pass
-       at this record's commit
+     - the ECO's route of 775 nets left 1,338, 221, 165, 12, 11 and 11
+       markers after its first six passes, and then 4 in each of the next
+       16, when this record was written
      - not yet run
 
 The setup margin of 15 ps is in the flow from this record's commit; the
