@@ -367,6 +367,8 @@ The own checks run beside the two sign-off runs, which take
 `SIGNOFF_JOBS` cores (default 6), in two streams, layout and simulation,
 into `build/signoff/own_checks_layout.log` and
 `build/signoff/own_checks_simulation.log`, printed when all end.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the
+same sign-off runs.
 It took 6 h 27 min at 8 threads in the run record release_1_1: the lane
 2 h 3 min (114 min of it in detailed route), the top 2 h 52 min (detailed
 route 44 min, the ECO's three rounds 50, 30 and 21 min, the patch stage 11
