@@ -157,12 +157,15 @@ lane's sign-off, in a build of its own:
        leaf) on every net that drives more SE pins than that (3 nets, 10
        buffers)
      - the ECO's route of 775 nets left 1,338, 221, 165, 12, 11 and 11
-       markers after its first six passes, and then 4 in each of the next
-       16, when this record was written
-     - not yet run
+       markers after its first six passes and 4 after each of the other 26;
+       its second session freed the 98 nets near them and routed clean.
+       Setup +15.2 ps, hold +5.6 ps; the flow's timer reads the worst SE
+       pin at 16.0 ps at FF and no slew over its limit there
+     - not run when this record was written
 
-The setup margin of 15 ps is in the flow from this record's commit; the
-slew is open.
+The setup margin, the scan-enable trees and the resizer's slew repair are
+in the flow from this record's commit. Sign-off has not yet read a lane
+with all three.
 
 The top was synthesized from release 1.2's RTL (9,003 cells of its own,
 8,907 in release 1.1) and placed on the placed lane's early views, with

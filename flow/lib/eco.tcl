@@ -464,6 +464,9 @@ if {$eco_clock_slew_ps > 0 && $plan_out eq ""} {
 # Level's own clock step, if any
 if {[info commands eco_level_clock] ne "" && $plan_out eq ""} { eco_level_clock }
 
+# Level's own repair ahead of the resizer's, if any
+if {[info commands eco_level_repair] ne "" && $plan_out eq ""} { eco_level_repair }
+
 # 2. Slew and capacitance on the extracted wires, then setup by sizing and
 # Vt only: the routed nets keep their buffers
 if {$eco_repair_design && $plan_out eq ""} {

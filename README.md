@@ -265,7 +265,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   which the port budget counts, 10 ps later) and slew on 17 test-enable
   pins of the synchronizers' clock gates (334 ps at FF against 320, one
   buffer driving 98 of them). With the ECO's setup margin at 15 ps the
-  setup check passed in a second sign-off run; the slew is not yet closed.
+  setup check passed in a second sign-off run. The ECO now also builds a
+  new scan-enable tree on every net that drives more than 24 SE pins, after
+  which the flow's own timer reads that pin at 16 ps at FF; sign-off has
+  not yet been run on a lane with it.
 - The top's trial on that lane was in its detailed route when this README
   was written (first pass: 8,251 violations after about 50 minutes at 8
   threads).
