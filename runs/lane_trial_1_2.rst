@@ -161,11 +161,15 @@ lane's sign-off, in a build of its own:
        its second session freed the 98 nets near them and routed clean.
        Setup +15.2 ps, hold +5.6 ps; the flow's timer reads the worst SE
        pin at 16.0 ps at FF and no slew over its limit there
-     - not run when this record was written
+     - every check that had ended passed (placement, size, structure,
+       design, LVS, crossings, routing, parasitics, electrical, equivalence,
+       slack, corners, grid, clocks, constrained, exceptions, SDC, macros,
+       coverage, bench, power, IR, RTL, gatesim, DRC); the run was stopped
+       before its last checks (mutants, levels, goals, faults, record), and
+       the lock was not compared in that build
 
 The setup margin, the scan-enable trees and the resizer's slew repair are
-in the flow from this record's commit. Sign-off has not yet read a lane
-with all three.
+in the flow from ba4ae91.
 
 The top was synthesized from release 1.2's RTL (9,003 cells of its own,
 8,907 in release 1.1) and placed on the placed lane's early views, with

@@ -267,8 +267,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   buffer driving 98 of them). With the ECO's setup margin at 15 ps the
   setup check passed in a second sign-off run. The ECO now also builds a
   new scan-enable tree on every net that drives more than 24 SE pins, after
-  which the flow's own timer reads that pin at 16 ps at FF; sign-off has
-  not yet been run on a lane with it.
+  which the flow's own timer reads that pin at 16 ps at FF. Sign-off on
+  that lane passed every check that ended, electrical, slack, DRC, LVS and
+  IR among them; its last checks (mutants, levels, goals, faults, record)
+  did not run, so the lane is not signed off.
 - The top's trial on that lane was in its detailed route when this README
   was written (first pass: 8,251 violations after about 50 minutes at 8
   threads).
