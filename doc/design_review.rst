@@ -93,8 +93,8 @@ says so, to *Itzehoe-FGX specification*.
        263 entries and loses every block, so 328 ns at 256 entries cannot
        hold.
      - Tolerance is (``DESKEW_DEPTH`` - margin) x 1.28 ns with a margin of
-       45 entries (specification, Skew tolerance). At the chosen depth of 320
-       that is 275 entries, 352 ns. A lane declares overflow before an
+       44 entries (specification, Skew tolerance). At the chosen depth of 320
+       that is 276 entries, 353 ns. A lane declares overflow before an
        overwrite, and its output after that is defined.
      - fixed, depth 320 meets 328 ns
      - ``test=skew_limit`` (overflow status, block count after it)
@@ -201,12 +201,12 @@ says so, to *Itzehoe-FGX specification*.
        silent the group stalls until its loss-of-signal timeout while the
        early lane keeps writing, so a lane within the stated tolerance
        overflows.
-     - The margin includes the stall of 32 cycles and the lane's exit,
-       5 + 32 + 8 = 45 entries (specification, Skew tolerance), 275 entries
+     - The margin includes the stall of 31 cycles and the lane's exit,
+       5 + 31 + 8 = 44 entries (specification, Skew tolerance), 276 entries
        at 320.
      - fixed in the specification
      - ``test=skew_limit`` covers the overflow, the silent-member stall at
-       275 entries of skew is planned
+       276 entries of skew is planned
    * - S6
      - medium
      - An asynchronously asserted reset changes the D pins of

@@ -338,7 +338,7 @@ misses in a row lose frame lock. ``sts_los`` rises after 32 cycles without a
 valid word and falls with the next valid word. Loss of signal drops frame
 and multiframe lock, because the block count stops while no word comes.
 After the last valid word at the lane's ``pcs_data`` port, ``sts_los`` rises
-and ``sts_wr_on`` falls at the lane port within 37 cycles.
+and ``sts_wr_on`` falls at the lane port within 36 cycles.
 
 A good frame is one whose frame start carried the marker and whose CRC
 passed, both under frame lock. Multiframe lock is taken at the CRC check of

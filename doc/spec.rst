@@ -500,23 +500,29 @@ counts cycles from its last valid word at its ``pcs_data`` port.
    * - 33
      - the 32nd idle cycle reaches the lane's input register
      - writes on
-   * - 34, 35, 36
-     - loss-of-signal flag, locator register, write side off
+   * - 34
+     - loss-of-signal flag, and frame lock 0 in the locator register
      - writes on
-   * - 37
-     - ``sts_wr_on`` is 0 at the lane port (``sts_los`` rose in cycle 36)
+   * - 35
+     - write side off
      - writes on
-   * - 38, 39
+   * - 36
+     - ``sts_wr_on`` is 0 and ``sts_los`` is 1 at the lane port
+     - writes on
+   * - 37, 38
      - capture, then release of the others and the leave of the silent lane
      - writes on
-   * - 41
+   * - 40
      - the others are read again at the macros
-     - holds k + 5 + 32 entries
+     - holds k + 5 + 31 entries
 
-The group misses the reads at edges 9 to 40, which is 32 cycles, and the
-early lane writes 32 entries more than it reads. This number holds while
-``sts_wr_on`` falls at the lane port no later than 37 cycles after the last
-valid word. Every cycle more costs one entry of tolerance.
+The write side stops on the lost frame lock, which the locator drops in the
+cycle in which it declares loss of signal. The loss-of-signal flag itself
+reaches the write side one cycle later. The group misses the reads at edges
+9 to 39, which is 31 cycles, and the early lane writes 31 entries more than
+it reads. This number holds while ``sts_wr_on`` falls at the lane port no
+later than 36 cycles after the last valid word. Every cycle more costs one
+entry of tolerance.
 
 The third part is the aligner's own limit of ``DESKEW_DEPTH - 8``, at which a
 marker expires and a pause gives up. We keep it clear, so that within the
@@ -528,7 +534,7 @@ member and 1 overwrites a joined multiframe start), and every repeater
 register added to the loop needs one more, so the 6-cycle bound needs 7. The
 8 of the interface covers it.
 
-So the margin is 5 + 32 + 8 = 45 entries.
+So the margin is 5 + 31 + 8 = 44 entries.
 
 .. list-table::
    :header-rows: 1
@@ -537,24 +543,24 @@ So the margin is 5 + 32 + 8 = 45 entries.
      - Tolerance (entries)
      - Tolerance at 1.28 ns an entry
    * - 192
-     - 147
-     - 188.2 ns
+     - 148
+     - 189.4 ns
    * - 256
-     - 211
-     - 270.1 ns
+     - 212
+     - 271.4 ns
    * - 320 (chosen)
-     - 275
-     - 352.0 ns
+     - 276
+     - 353.3 ns
 
 The requirements ask for 328 ns, which is 256.25 entries of tolerance and
-therefore a depth of at least 302. Their figure for 256 entries,
+therefore a depth of at least 301. Their figure for 256 entries,
 256 x 1.28 ns, leaves no margin, and the plan review showed that it cannot
-hold (row R6). Of the three depths only 320 meets 328 ns, with 24 ns to
+hold (row R6). Of the three depths only 320 meets 328 ns, with 25 ns to
 spare.
 
-Beyond the tolerance the limits come in this order at 320 entries. Up to 283
+Beyond the tolerance the limits come in this order at 320 entries. Up to 284
 entries of skew, the group survives the silent-member stall without an
-overflow (283 + 37 = 320). From 284 entries that stall overflows the early
+overflow (284 + 36 = 320). From 285 entries that stall overflows the early
 lane, which then delivers what it wrote and leaves. From about 311 entries
 the early lane's marker reaches ``DESKEW_DEPTH - 9`` before the latest lane's
 marker arrives, so the group starts without the latest lane and refuses it.
@@ -663,7 +669,7 @@ An entry costs about 15 cells (1,955 cells for the 128 entries from 192 to
 and its share of the select. No depth comes near the planned 21,000 cells.
 
 We chose 320. It comes nearest the planned size, and it is the only depth of
-the three whose skew tolerance (352 ns) meets the requirements' 328 ns. The
+the three whose skew tolerance (353 ns) meets the requirements' 328 ns. The
 planned lane size is corrected to about 12,000 cells instead of adding logic
 to reach 21,000. The block then holds about 8 x 12,000 + 14,000 = 110,000
 cells and 80 macros, against the requirements' estimate of 182,000 cells and
@@ -1425,7 +1431,7 @@ the bench yet: a
 start with a lane beyond the tolerance (the earlier lane runs, the other is
 refused) and with a lane without signal (M7), a refusal retried by
 rewriting ``LANE_EN`` (M5), a C bit error in the block that a join reads
-(F2), and the silent-member stall at 275 entries of skew (S5).
+(F2), and the silent-member stall at 276 entries of skew (S5).
 
 Figures
 ~~~~~~~

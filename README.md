@@ -136,7 +136,7 @@ on it. At freeze the outlines are:
 | Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final (patched) netlist (release_1_1) |
 | Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final (patched) netlist (release_1_1) |
 | PHY add and remove under traffic (E2) | both latencies met, no block lost | passes in 17,041 cycles | bench `test=phy_add_remove`, sign-off's bench (release_1_1) |
-| Skew tolerance | 328 ns planned | 352 ns by design at depth 320 | Itzehoe-FGX specification, Skew tolerance |
+| Skew tolerance | 328 ns planned | 353 ns by design at depth 320 | Itzehoe-FGX specification, Skew tolerance |
 | SLVT share | at most 35% of cells | lane 8.7%, top 2.4% | release_1_1 |
 | Lane utilization | 54% at start | 58.8% routed | release_1_1 |
 | Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_1 |
@@ -149,9 +149,9 @@ on it. At freeze the outlines are:
 | Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 29 checks; top PASS, 31 checks (frozen among them); in `make signoff` and in `signoff run --release`, nothing pending | release_1_1 (fcdb658) |
 
 The design is at `DESKEW_DEPTH` 320 with ten macros a lane rather than the
-estimate's 256 and eight: the skew margin grew to 45 entries once the
-loss-of-signal timeout and a lane's exit were counted, which leaves 270 ns
-of tolerance at 256 entries against the planned 328 ns, and 352 ns at 320
+estimate's 256 and eight: the skew margin grew to 44 entries once the
+loss-of-signal timeout and a lane's exit were counted, which leaves 271 ns
+of tolerance at 256 entries against the planned 328 ns, and 353 ns at 320
 (Itzehoe-FGX specification, Deskew depth). The cell count stays well under
 the estimate, and no logic was added to reach it.
 
