@@ -1420,14 +1420,33 @@ finish within the 40 s that the sign-off's bench allows.
        and W before AW, held responses, a read and a write of one register
        in the same cycle
 
-``make check-directed`` adds ten directed runs (rows D1 to D8): a loss of
-signal that returns a frame out of step, OMF bit errors before multiframe
-lock, slips of one frame and of 52 blocks, streams that start in frame 31, a
-restarted write side, a W1C clear at an event's edge, a disable that meets a
-join, and the tags after a frame is learned. They count for coverage and
-mutants as an extra bench, but not at a release, since the sign-off's list
-holds twelve runs. Cases that the review table lists as planned are not in
-the bench yet: a
+``make check-directed`` adds twelve directed runs. Ten of them cover rows D1
+to D8: a loss of signal that returns a frame out of step, OMF bit errors
+before multiframe lock, slips of one frame and of 52 blocks, streams that
+start in frame 31, a restarted write side, a W1C clear at an event's edge, a
+disable that meets a join, and the tags after a frame is learned. These ten
+count for coverage and mutants as an extra bench, but not at a release,
+since the sign-off's list holds twelve runs.
+
+In the other two, four lanes run within 20 words of each other, the group
+empties on a disable, and in frame 18 lane 3's PCS sends its last 168
+blocks again (``lock_frame_repeat``) or skips 168 blocks
+(``lock_frame_skip_bad_crc``) with valid high. All four lanes are enabled
+again at once. Lane 3's count is then a whole frame off. After the repeat it
+counts the far end's frame 31 as frame 0. After the skip it counts frame 1,
+and the frame 0 before it has one bit of its CRC field inverted, because a
+good frame there would drop multiframe lock by its OMF alone. Neither frame
+is a multiframe start, so lane 3 must start its write side only at a frame
+0 that the OMF confirms, and then join in step with the others within four
+multiframes or be refused. After the skip a refusal is the expected outcome,
+because the group then starts on lane 2's expiring marker and lane 3 is a
+frame ahead of it. The run answers a refusal with a restart of the group,
+after which all four lanes must start together. Both runs fail on the
+current RTL, whose lane 3 starts at the counted frame 0 and delivers every
+block a frame out of step. They are not in the extra bench, since every run
+there must pass with no mutant.
+
+Cases that the review table lists as planned are not in the bench yet: a
 start with a lane beyond the tolerance (the earlier lane runs, the other is
 refused) and with a lane without signal (M7), a refusal retried by
 rewriting ``LANE_EN`` (M5), a C bit error in the block that a join reads

@@ -129,9 +129,10 @@ check-group-start: $(LATENCY_BENCH)
 	exit $$status
 
 # Directed cases at the top's ports: lock and multiframe start after loss of
-# signal, bit errors and slips, markers and calendars at a join, register
-# clears and the tags after learning
-DIRECTED_LOCK_RUNS := lock_los_rejoin lock_frame_slip lock_omf_error_a lock_omf_error_b lock_missing_marker lock_calendar_at_start
+# signal, bit errors, slips and repeated frames, markers and calendars at a
+# join, register clears and the tags after learning
+DIRECTED_LOCK_RUNS := lock_los_rejoin lock_frame_slip lock_omf_error_a lock_omf_error_b lock_missing_marker lock_calendar_at_start \
+  lock_frame_repeat lock_frame_skip_bad_crc
 DIRECTED_JOIN_RUNS := join_stale_marker event_clear_edge join_disable_race tag_after_learn
 DIRECTED_RUNS = $(DIRECTED_LOCK_RUNS) $(DIRECTED_JOIN_RUNS)
 

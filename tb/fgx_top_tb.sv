@@ -3561,6 +3561,115 @@ module fgx_top_tb;
     check_group_events("calendar B taken at the start");
   endtask
 
+  // Lanes 0 to 3 run within 20 words of each other, and the group empties on a disable. Halfway through its
+  // frame 18, lane 3's PCS sends the last 168 blocks again (repeat) or skips 168 blocks (skip) with pcs_valid
+  // high, so that every marker falls where it is expected and the block count is a frame ahead or behind. All
+  // four lanes are enabled again at once. Lane 3's counted frame 0 then arrives with the others' multiframe
+  // start, at the far end's frame 31 or frame 1, and by its OMF neither is a multiframe start. After a skip
+  // the real frame 0 has a bad CRC, since a good frame there would drop multiframe lock by its OMF alone.
+  // Lane 3 must join in step at a multiframe start that its OMF confirms, or be refused, which we answer
+  // with a restart of the group.
+  task automatic run_lock_frame_moved(input bit skip);
+    int          skew [LANES];
+    int          marks [LANES];
+    longint      move_frame;
+    longint      next_mf;
+    longint      drop_frame;
+    int          start;
+    bit          in_step;
+    bit          refused;
+    logic [31:0] data;
+    string       what;
+    watchdog_cycles = 30000;
+    build_bench(1);
+    skew = '{4, 10, 0, 31, 0, 0, 0, 0};
+    far.load_calendar(0, 8'h0F, skip ? 16'h1900 : 16'h1800);
+    bring_up(skew, 8'h0F, 8'h0F);
+    wait_members(8'h0F, 3 * words_per_mf(), "group start");
+    wait_cycles(300);
+
+    // Group empties at its next boundary
+    for (int i = 0; i < 4; i++)
+      leave_cause[i] = "disable";
+    set_lane_en(8'h00);
+    wait_members(8'h00, words_per_mf() + 600, "group emptied");
+    wait_cycles(20);
+    check_write_stopped(8'h0F, "group emptied");
+    for (int i = 0; i < 4; i++)
+      clear_lane_events(i);
+
+    // Lane 3 moves by one frame after block 2 of frame 18
+    move_frame = stream[3].next_frame();
+    while (move_frame % FRAMES_PER_MF != 18)
+      move_frame++;
+    next_mf = (move_frame / FRAMES_PER_MF + 1) * FRAMES_PER_MF;
+    wait_sent(3, first_g_of_frame(move_frame) + 4 * spacing);
+    if (skip) begin
+      stream[3].g_next += 8 * spacing;
+      stream[3].block_flip[next_mf * 8 + 2] = 66'(1) << 48;
+      drop_frame = next_mf + 16;
+      what = "start after a skipped frame";
+    end else begin
+      stream[3].g_next -= 8 * spacing;
+      drop_frame = next_mf - 1;
+      what = "start after a repeated frame";
+    end
+    note($sformatf("lane 3 goes on at %s, so it counts %s as frame 0%s", far_position(stream[3].g_next),
+                   far_position(first_g_of_frame(skip ? next_mf + 1 : next_mf - 1)),
+                   skip ? $sformatf(", after %s with a bad CRC", far_position(first_g_of_frame(next_mf))) : ""));
+
+    // Lanes 0 to 2 may start on an expiring marker, so the run takes no latency
+    measure_latency = 0;
+    for (int i = 0; i < LANES; i++)
+      marks[i] = joins[i];
+    set_lane_en(8'h0F);
+    check_joins_aligned(8'h07, marks, 2 * words_per_mf(), what);
+
+    // Lane 3 in step within four multiframes, or refused
+    start = core_edges;
+    in_step = 0;
+    refused = 0;
+    while (!in_step && !refused && core_edges - start < 4 * words_per_mf()) begin
+      if (joins[3] != marks[3]) begin
+        marks[3] = joins[3];
+        in_step = join_g[3] % (256 * spacing) == 0 && (join_group_g[3] < 0 || join_group_g[3] == join_g[3]);
+        judge_join(3, what);
+        if (!in_step) begin
+          leave_cause[3] = "lock";
+          stop_near_g[3] = first_g_of_frame(drop_frame) + 2 * spacing;
+        end
+      end
+      read_reg(ADDR_GROUP_STATUS, data);
+      refused = data[19];
+    end
+    if (refused) begin
+      note($sformatf("GROUP_STATUS %h: lane 3 refused, so the group restarts with all four lanes", data));
+      refused_must = 1;
+      for (int i = 0; i < 3; i++)
+        leave_cause[i] = "disable";
+      set_lane_en(8'h00);
+      wait_members(8'h00, words_per_mf() + 600, "group emptied after lane 3 was refused");
+      for (int i = 0; i < LANES; i++)
+        marks[i] = joins[i];
+      set_lane_en(8'h0F);
+      check_joins_aligned(8'h0F, marks, 3 * words_per_mf(), {what, " and a restart"});
+    end else if (!in_step)
+      fail($sformatf("%s: lane 3 did not join in step within %0d cycles of the enable", what, 4 * words_per_mf()));
+
+    wait_members(8'h0F, words_per_mf() + 600, "four lanes in step");
+    wait_cycles(300);
+    for (int i = 0; i < 4; i++)
+      check_lane_status(i, 1, 1);
+    for (int i = 0; i < 3; i++)
+      expect_reg(addr_lane_event(i), 32'h0, 32'h5, $sformatf("lane %0d without CRC error or lost lock", i));
+    if (skip)
+      expect_reg(addr_lane_event(3), 32'h5, 32'h5, "lane 3 after its bad frame 0 and a frame 16 against its count");
+    else
+      expect_reg(addr_lane_event(3), 32'h4, 32'h5, "lane 3 after a frame 31 against its count");
+    check_group_status(8'h00);
+    check_group_events(what);
+  endtask
+
   // Group start: eight lanes at full rate, spread over the skew tolerance, must start together. Lane 2 is
   // first and lane 1 at the tolerance (the depth less 45 entries), and lanes 0, 4, 5 and 6 have their
   // multiframe start in block 1.
@@ -4130,6 +4239,8 @@ module fgx_top_tb;
       "lock_omf_error_b":       run_lock_omf_error(1);
       "lock_missing_marker":    run_lock_missing_marker();
       "lock_calendar_at_start": run_lock_calendar_at_start();
+      "lock_frame_repeat":      run_lock_frame_moved(0);
+      "lock_frame_skip_bad_crc": run_lock_frame_moved(1);
       "join_stale_marker": run_join_stale_marker();
       "event_clear_edge": run_event_clear_edge();
       "join_disable_race": run_join_disable_race();

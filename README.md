@@ -29,9 +29,11 @@ before multiframe lock, a multiframe start without its marker, the calendar
 at a join right after frame lock, a marker from an earlier run of the write
 side, a W1C clear at an event's edge, a disable that meets a join, and the
 client tags right after a frame is learned. The ten runs of `make
-check-directed` failed on release 1.1's RTL (run record
+check-directed` for these rows failed on release 1.1's RTL (run record
 directed_cases_rtl_1_1) and pass on main's; they also count for the
-sign-off's coverage and mutants as an extra bench. The interface, the
+sign-off's coverage and mutants as an extra bench. Two more runs of `make
+check-directed`, `lock_frame_repeat` and `lock_frame_skip_bad_crc`, fail
+on main's RTL (see Open). The interface, the
 specification and the reference model state the new rules; the main one is
 that multiframe lock comes only from two good frames in a row, so a lane's
 first multiframe start is a multiframe later than before. The lane, the
@@ -171,8 +173,9 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   review's cases and the protocol models' findings (Itzehoe-FGX design review).
 - Two Rumur models (`make model`, outside CI) and the Python reference model.
 - RTL of both levels, frozen, with coverage in CI from freeze on.
-- The self-checking bench: twelve sign-off runs, and the ten directed runs
-  as an extra bench for coverage and mutants. The twelve runs take about 31 s
+- The self-checking bench: twelve sign-off runs, and the twelve directed
+  runs of `make check-directed`, ten of which count as an extra bench for
+  coverage and mutants. The twelve sign-off runs take about 31 s
   together, timed one at a time on this machine with another job on half
   its cores, under the 40 s that the bench keeps. Mutants in CI: the bench
   catches 30 of 30 and 20 of 20 at the top and meets both bars at the lane;
@@ -191,8 +194,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   bench runs at their skews. Release 1.1 made it a scripted functional
   patch (stage `7_patch`) on release 1.0.1's routed top, checked by the
   stage itself and by sign-off's `[frozen]` and equivalence checks.
-- The directed cases of release 1.2 (design review rows D1 to D8): the ten
-  runs of `make check-directed`, in CI and in `make signoff`, failed on
+- The directed cases of release 1.2 (design review rows D1 to D8): their
+  ten runs of `make check-directed`, in CI and in `make signoff`, failed on
   release 1.1's RTL and pass on main's. The sign-off's `test=faults` drives
   both loss rules of multiframe lock and the single bad frame that keeps it.
 - The north band's unfed VSS rail: rail feeds on the routed top, since
@@ -274,6 +277,19 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - The top's trial on that lane was in its detailed route when this README
   was written (first pass: 8,251 violations after about 50 minutes at 8
   threads).
+- Two directed runs fail on main's RTL, so `make check-directed`, and with
+  it `make ci` and `make signoff`, fails. In `lock_frame_repeat` and
+  `lock_frame_skip_bad_crc`, lane 3 is out of the group and enabled again
+  after its PCS repeats or skips one whole frame with valid high, so that
+  its block count is a frame off. Its locator then starts the write side at
+  the far end's frame 31, or frame 1, which it counts as frame 0, and the
+  lane joins the group's start a frame out of step (Itzehoe-FGX
+  specification, Testbench runs). The runs are not in the sign-off's extra
+  bench. The first failing line of each:
+
+      FAIL directed lock_frame_repeat: BENCH FAIL cycle 8584: lane 3 joined at transmitter block 21336, not a multiframe start
+      FAIL directed lock_frame_skip_bad_crc: BENCH FAIL cycle 8584: lane 3 joined at transmitter block 21672, not a multiframe start
+
 - The directed cases use N = 1 and depth 320 only. `lock_los_rejoin` drives
   its 5,544-block loss on lane 5 rather than on lane 2, and
   `join_disable_race` pauses every lane for one word to reach the even
