@@ -8,7 +8,7 @@ S6 from the second plan review. Rows M1 to M9 are the counterexamples of the
 two Rumur protocol models, ``cal_switch.m`` and ``align_loop.m``. Rows F1 to
 F14 were found while the specification was written and revised, the last
 four when the deskew depth was set to 320 and the protocol rules changed.
-Rows D1 to D8 were found by directed simulation of the top at its ports,
+Rows D1 to D9 were found by directed simulation of the top at its ports,
 at depths 320 and 192, after release 1.1.
 
 A high fault loses, corrupts or stalls client data, a medium one misses a
@@ -571,3 +571,17 @@ says so, to *Itzehoe-FGX specification*.
      - fixed in the interface and the tagger RTL (release 1.2)
      - ``make check-directed`` (``tag_after_learn``), which failed on
        release 1.1's RTL
+   * - D9
+     - high
+     - A lane's stream moves by exactly one frame with ``pcs_valid`` high
+       while the group is empty, a frame ahead or a frame behind (with a bad
+       CRC in the far end's frame 0). Every marker still fell where the
+       count expected it, and the counted frame 0 (the far end's frame 31,
+       or frame 1) started the write side. The group started with the lane a
+       frame out of step, because the OMF checks that reveal the offset act
+       only after that start.
+     - A multiframe start also needs OMF 0 at frame 0 and OMF 1 with the
+       marker in the frame before, both as the count expects.
+     - fixed in the interface and the locator RTL (release 1.2)
+     - ``make check-directed`` (``lock_frame_repeat``, ``lock_frame_skip_bad_crc``), which failed on
+       the locator without that rule

@@ -350,8 +350,9 @@ lost with frame lock, on two frames in a row whose OMF differs from the
 expected value, or on one good frame whose OMF differs. In the two-in-a-row
 check a frame whose frame start was missed may count either way, and it is
 never a good frame. With multiframe lock, a multiframe start is a frame
-start with the marker at the position of frame 0, and a missed marker there
-is no multiframe start. The frame 0 at which multiframe lock is taken is not
+start with the marker and OMF 0 at the position of frame 0, when the frame
+start before it also had the marker and OMF 1. A missed marker at either of
+the two is no multiframe start. The frame 0 at which multiframe lock is taken is not
 a multiframe start, because its own CRC is known only after its start, so
 the first multiframe start comes one multiframe later.
 

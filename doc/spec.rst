@@ -133,7 +133,11 @@ vote belongs to the current lock, since lock needs two good frames in a row.
 The loss rule of two OMF mismatches in a row cannot see a count that is
 exactly one frame off, because such a count disagrees with the OMF only at
 frames 16 and 0. A good frame whose OMF differs from the count therefore
-drops multiframe lock at once. Loss of signal drops both locks, since the
+drops multiframe lock at once. That drop comes at the frame's CRC check,
+after its start, so a counted frame 0 starts the write side only when its
+own OMF is 0 and the frame before read OMF 1. A count a frame ahead meets
+OMF 1 at its frame 0, and a count a frame behind met OMF 0 in its frame 31,
+so neither starts, whatever the CRC of those frames. Loss of signal drops both locks, since the
 count stood still while blocks went by.
 
 Credit loop
@@ -1356,7 +1360,7 @@ Testbench runs
 Every run checks each delivered block against the lane streams that it sent,
 the alignment of all members in every cycle, and the slot and client tags
 against its own model of the tagger. The runs take the depth from a
-``+depth`` argument, which defaults to 256 (row F11), and together they must
+``+depth`` argument, which defaults to 320 (row F11), and together they must
 finish within the 40 s that the sign-off's bench allows.
 
 .. list-table::

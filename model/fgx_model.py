@@ -249,6 +249,7 @@ class Locator:
         self.misses = 0
         self.frame = 0
         self.omf_mismatch = False
+        self.omf_confirmed = False
         self.good_omf: int | None = None
         self.frame_payloads: list[int] = []
         self.voted_c: int | None = None
@@ -305,8 +306,13 @@ class Locator:
         if mismatch and self.omf_mismatch:
             self.mf_lock = False
             return False
+
+        # Frame 0 starts only when its OMF and that of the frame before agree with the count,
+        # since a count a whole frame off shows only at a later CRC check.
+        start = marker and self.frame == 0 and not mismatch and self.omf_confirmed
         self.omf_mismatch = mismatch
-        return marker and self.frame == 0
+        self.omf_confirmed = marker and not mismatch
+        return start
 
     def _frame_check(self) -> None:
         p0, p1, p2 = self.frame_payloads

@@ -137,6 +137,33 @@ def test_good_frame_with_unexpected_omf_drops_lock():
     assert locator.crc_errors == 0
 
 
+# The stream moves by one whole frame in frame 18 of multiframe 2 with no word lost: the last frame
+# comes again (the count is a frame ahead and meets far frame 31 as its frame 0), or a frame is
+# skipped (a frame behind, meeting far frame 1, after a frame 0 whose CRC fails). Neither is a
+# multiframe start.
+@pytest.mark.parametrize("ahead", [True, False])
+def test_count_a_frame_off_gives_no_multiframe_start(ahead):
+    far = FarEnd(spacing=SPACING, lanes=1)
+    frame = FRAME_BLOCKS * far.period
+    mf = far.multiframe
+    move = 2 * mf + 18 * frame + frame // 2
+    if ahead:
+        times = [*range(5, move), *range(move - frame, 5 * mf)]
+        errors = []
+        drop = 3 * mf - frame + 2 * far.period
+        relock = 3 * mf + 2 * far.period
+    else:
+        times = [*range(5, move), *range(move + frame, 5 * mf)]
+        errors = [(3 * mf + 2 * far.period, 48)]
+        drop = 3 * mf + 16 * frame + 2 * far.period
+        relock = 4 * mf + 2 * far.period
+    locator, states, starts = locate(far, times, errors)
+    assert starts == ([2 * mf, 4 * mf] if ahead else [2 * mf])
+    assert edges(states, 2) == [(mf + 2 * far.period, True), (drop, False), (relock, True)]
+    assert edges(states, 1) == [(2 * frame, True)]
+    assert locator.crc_errors == len(errors)
+
+
 def test_missed_marker_at_frame_0_is_no_multiframe_start():
     far = FarEnd(spacing=SPACING, lanes=1)
     mf = far.multiframe

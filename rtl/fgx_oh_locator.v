@@ -118,14 +118,17 @@ module fgx_oh_locator (
     // The start frame's own CRC is known only after its start, so the write
     // side starts at the next multiframe start. Lock is lost on two OMF
     // mismatches in a row, or on one in a frame with a good CRC, which also
-    // shows a count that is a whole frame off.
+    // shows a count that is a whole frame off. Both of those come after a
+    // frame 0 that is a frame off, so a start also needs the OMF of frame 0
+    // and of the frame before to agree with the count.
     wire omf_unexpected = (overhead_omf != frame_following[4]);
     wire good_omf_unexpected = (frame_omf != frame_number[4]);
     wire mf_acquire = crc_good && frame_lock && !mf_lock && previous_good_omf && frame_marker && !frame_omf;
     wire mf_drop = !frame_lock_next || (locked_start && mf_lock && omf_unexpected && omf_mismatch)
                    || (crc_good && mf_lock && frame_marker && good_omf_unexpected);
     wire mf_lock_next = (mf_lock && !mf_drop) || mf_acquire;
-    wire mf_start = locked_start && mf_lock && !mf_drop && overhead_marker && (frame_number == 5'd31);
+    wire mf_start = locked_start && mf_lock && !mf_drop && overhead_marker && (frame_number == 5'd31)
+                    && frame_marker && !omf_mismatch && !omf_unexpected;
 
     always @(posedge clock) begin
         if (!reset_n || search_restart || los_declared) begin

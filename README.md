@@ -24,16 +24,17 @@ landed, the lane has been laid out from it in a trial, and neither level
 is signed off.** It
 mends eight faults of release 1.1's RTL that misalign or mis-tag client
 data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
-review, rows D1 to D8): the locks after a loss of signal, one OMF bit error
+review, rows D1 to D9): the locks after a loss of signal, one OMF bit error
 before multiframe lock, a multiframe start without its marker, the calendar
 at a join right after frame lock, a marker from an earlier run of the write
-side, a W1C clear at an event's edge, a disable that meets a join, and the
-client tags right after a frame is learned. The ten runs of `make
-check-directed` for these rows failed on release 1.1's RTL (run record
-directed_cases_rtl_1_1) and pass on main's; they also count for the
-sign-off's coverage and mutants as an extra bench. Two more runs of `make
-check-directed`, `lock_frame_repeat` and `lock_frame_skip_bad_crc`, fail
-on main's RTL (see Open). The interface, the
+side, a W1C clear at an event's edge, a disable that meets a join, the
+client tags right after a frame is learned, and a multiframe start counted
+a whole frame off. The ten runs of `make check-directed` for rows D1 to D8
+failed on release 1.1's RTL (run record directed_cases_rtl_1_1) and pass on
+main's; they also count for the sign-off's coverage and mutants as an extra
+bench. The two runs for row D9, `lock_frame_repeat` and
+`lock_frame_skip_bad_crc`, failed on the locator before its start rule
+took the OMF of frame 0 and of the frame before, and pass on main's. The interface, the
 specification and the reference model state the new rules; the main one is
 that multiframe lock comes only from two good frames in a row, so a lane's
 first multiframe start is a multiframe later than before. The lane, the
@@ -277,19 +278,15 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - The top's trial on that lane was in its detailed route when this README
   was written (first pass: 8,251 violations after about 50 minutes at 8
   threads).
-- Two directed runs fail on main's RTL, so `make check-directed`, and with
-  it `make ci` and `make signoff`, fails. In `lock_frame_repeat` and
-  `lock_frame_skip_bad_crc`, lane 3 is out of the group and enabled again
-  after its PCS repeats or skips one whole frame with valid high, so that
-  its block count is a frame off. Its locator then starts the write side at
-  the far end's frame 31, or frame 1, which it counts as frame 0, and the
-  lane joins the group's start a frame out of step (Itzehoe-FGX
-  specification, Testbench runs). The runs are not in the sign-off's extra
-  bench. The first failing line of each:
-
-      FAIL directed lock_frame_repeat: BENCH FAIL cycle 8584: lane 3 joined at transmitter block 21336, not a multiframe start
-      FAIL directed lock_frame_skip_bad_crc: BENCH FAIL cycle 8584: lane 3 joined at transmitter block 21672, not a multiframe start
-
+- The runs `lock_frame_repeat` and `lock_frame_skip_bad_crc` are not in
+  the sign-off's extra bench, so they count for neither coverage nor
+  mutants. On main's RTL the repeat case has lane 3 join in step at its
+  next multiframe start, and the skip case has it refused by the group
+  that started without it, after which the group restarts with all four
+  lanes in step.
+- The sign-off's `test=skew_limit` and the group-start runs place the
+  latest lane at `DESKEW_DEPTH - 45` entries, one entry inside the tolerance
+  of the specification's Skew tolerance section.
 - The directed cases use N = 1 and depth 320 only. `lock_los_rejoin` drives
   its 5,544-block loss on lane 5 rather than on lane 2, and
   `join_disable_race` pauses every lane for one word to reach the even
