@@ -372,3 +372,13 @@ diagnosis and what followed.
      - 0
      - 0 after detailed route
      - 12,289 cells after synthesis, 60.0% utilized
+   * - release_1_2_candidate
+     - both
+     - 41031e2
+     - make signoff from an empty folder, in the top's detailed route when recorded; lane laid out and its sign-off run beside it (FAIL: record only, figures not yet renewed)
+     - lane +12.8 (flow), +10.6 (sign-off); top +0.3 at global route
+     - 0
+     - lane +5.5 (sign-off); top +0.9 at global route
+     - 0
+     - lane 0; top 1,051 markers after pass 1
+     - lane 12,219 cells after synthesis; top 9,003

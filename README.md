@@ -20,8 +20,10 @@ record rail_feed_trial_1_1).
 ## Status
 
 **Release 1.2 is in progress on main: its RTL, bench and documents have
-landed, the lane has been laid out from it in a trial, and neither level
-is signed off.** It
+landed, the lane has been laid out from its final RTL (commit 41031e2) and
+passes every sign-off check but the record of figures, which the release
+run renews, and the top is not yet laid out. Neither level is signed off.**
+It
 mends eight faults of release 1.1's RTL that misalign or mis-tag client
 data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
 review, rows D1 to D9): the locks after a loss of signal, one OMF bit error
@@ -179,9 +181,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   coverage and mutants. The twelve sign-off runs take about 31 s
   together, timed one at a time on this machine with another job on half
   its cores, under the 40 s that the bench keeps. Mutants in CI: the bench
-  catches 30 of 30 and 20 of 20 at the top and meets both bars at the lane;
-  the lane's three survivors need a spacing of 0 or a join of a member,
-  which the interface rules out.
+  catches 30 of 30 and 20 of 20 at the top and meets both bars at the lane.
+  Release 1.1's three survivors at the lane needed a spacing of 0 or a join
+  of a member, which the interface rules out; the three on release 1.2's
+  lane (run record release_1_2_candidate) have not been read yet.
 - Release 1.0 (f5b1c8c), release 1.0.1 (4c227eb) and release 1.1
   (fcdb658): each one `make signoff` from an empty build folder, both
   levels SIGNOFF PASS in it and in `signoff run --release` (run records
@@ -195,9 +198,9 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   bench runs at their skews. Release 1.1 made it a scripted functional
   patch (stage `7_patch`) on release 1.0.1's routed top, checked by the
   stage itself and by sign-off's `[frozen]` and equivalence checks.
-- The directed cases of release 1.2 (design review rows D1 to D8): their
-  ten runs of `make check-directed`, in CI and in `make signoff`, failed on
-  release 1.1's RTL and pass on main's. The sign-off's `test=faults` drives
+- The directed cases of release 1.2 (design review rows D1 to D9): the
+  twelve runs of `make check-directed`, in CI and in `make signoff`, failed
+  on the RTL before each mend and pass on main's. The sign-off's `test=faults` drives
   both loss rules of multiframe lock and the single bad frame that keeps it.
 - The north band's unfed VSS rail: rail feeds on the routed top, since
   release 1.2 the flow's last stage (`7_feed`, `flow/lib/rail_feed.py`),
@@ -254,9 +257,20 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   allowed between the `axi_clk` and `core_clk` pins (Itzehoe-FGX
   integration notes, Clocks) are still to come. The flow's `7_feed` stage
   and `make check-clock-pin-skew` have not yet run on a routed top. The
-  record check needs new figures before the clean rebuild: the workload
-  run's cycles rose from 2,409 to 5,097 and the lane's cells from 12,037 to
-  12,289.
+  record check needs new figures: the workload run's cycles rose from 2,409
+  to 5,097 and the lane's power fell from 36.9 to 31.4 mW, so `make signoff
+  SIGNOFF_FLAGS=--record` renews them.
+- The release run of 41031e2 (run record release_1_2_candidate, `make
+  signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder)
+  laid out the lane in 50 minutes: detailed route clean in 25 minutes, the
+  ECO's route clean in one session, setup +12.8 ps and hold +5.5 ps in the
+  flow. `signoff run` on that lane, started beside the run, passed 28
+  checks, slack (+10.6 ps), electrical, DRC, LVS, IR and mutants among
+  them, and failed only the record. The top's detailed route is far slower
+  than release 1.0's (first pass 9,413 markers in 41 minutes, second 1,051
+  in 49, where release 1.0's whole route took 31), with most first-pass
+  markers on V6 and M7 where the spans cross the lanes; the cause was not
+  found. The run was in that route when this README was written.
 - The lane's trial layout of release 1.2 (run record lane_trial_1_2): its
   detailed route stayed on 11 markers where the roots of the tagger's 40
   gated calendar trees stand together with the tree builder's
@@ -274,10 +288,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   which the flow's own timer reads that pin at 16 ps at FF. Sign-off on
   that lane passed every check that ended, electrical, slack, DRC, LVS and
   IR among them; its last checks (mutants, levels, goals, faults, record)
-  did not run, so the lane is not signed off.
-- The top's trial on that lane was in its detailed route when this README
-  was written (first pass: 8,251 violations after about 50 minutes at 8
-  threads).
+  did not run. That lane's RTL was replaced by 41031e2's, laid out in
+  release_1_2_candidate.
 - The runs `lock_frame_repeat` and `lock_frame_skip_bad_crc` are not in
   the sign-off's extra bench, so they count for neither coverage nor
   mutants. On main's RTL the repeat case has lane 3 join in step at its
@@ -348,7 +360,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - The group-start runs and the directed runs of the top's bench repeat
   some setup lines of each other and of the older runs, which the
   `duplicates` tool lists (28 runs of lines in `tb/fgx_top_tb.sv` against
-  release 1.1).
+  release 1.1, and one more by shape where `lock_frame_repeat` empties the
+  group as `join_stale_marker` does).
 - The flow gives `scan_en`, `test_mode` and the reset pins two cycles at the
   top in the flow's SDC only. The sign-off modes hold them by case analysis,
   and the scan shift bench asserts that they change only in 10 ns shift
