@@ -375,10 +375,10 @@ diagnosis and what followed.
    * - release_1_2_candidate
      - both
      - 41031e2
-     - make signoff from an empty folder, in the top's detailed route when recorded; lane laid out and its sign-off run beside it (FAIL: record only, figures not yet renewed)
-     - lane +12.8 (flow), +10.6 (sign-off); top +0.3 at global route
+     - make signoff from an empty folder, in the top's ECO when recorded; lane laid out and its sign-off run beside it (FAIL: record only, figures not yet renewed); top routed clean in 1 h 39 min
+     - lane +12.8 (flow), +10.6 (sign-off); top -96.3 after extraction, before its ECO
+     - top -506.2 after extraction
+     - lane +5.5 (sign-off); top -6.9 after extraction
      - 0
-     - lane +5.5 (sign-off); top +0.9 at global route
-     - 0
-     - lane 0; top 1,051 markers after pass 1
+     - 0 after detailed route at both levels
      - lane 12,219 cells after synthesis; top 9,003

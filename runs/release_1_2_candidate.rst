@@ -6,13 +6,12 @@ commit 41031e2, in a fresh clone with an empty build folder and an empty
 HOME and the locked limits beside the clone. That commit holds every RTL
 mend of release 1.2, the locator's start rule for a count a whole frame off
 among them (design review row D9), so that both levels are laid out once
-from it. The machine was new to this session, and no earlier build
-survived on it.
+from it. No earlier build was on the machine.
 
-The run was still in the top's detailed route when this record was
-written, so it is no clean rebuild yet, and neither level is signed off in
-it. The lane's sign-off below was started beside it by hand, into a folder
-of its own, once the lane's views and GDS were written.
+The run was still in the top's ECO when this record was written, so it is
+no clean rebuild yet, and neither level is signed off in it. The lane's
+sign-off below was started beside it, outside ``make``, into a folder of its own,
+once the lane's views and GDS were written.
 
 Lane
 ----
@@ -92,9 +91,12 @@ Top
        endpoints and -35.9 ps hold; after it +0.3 ps and +0.9 ps, with 203
        slew repairs and hold buffers on 306 endpoints
    * - detailed route
-     - from 19:18
-     - pass 0: 9,413 markers in 41 min; pass 1: 1,051 in 49 min; pass 2
-       was running at 20:50 (871 at 40%)
+     - 19:18 to 20:58
+     - 9,413, 1,051, 382, 4 and 0 markers after passes 0 to 4 (41, 49, 6.5,
+       2.5 and 0.3 minutes), clean in 1 h 39 min
+   * - fill, extraction
+     - to 21:00
+     - setup -96.3 ps on 14 endpoints, hold -6.9 ps on 70
 
 Pass 0 left most of its markers on the upper layers::
 
@@ -103,19 +105,27 @@ Pass 0 left most of its markers on the upper layers::
    Metal Spacing       18     87      0    278      0    154      0     78      0    239      0    417
    Short                0    288      9    160      3     54     13    100     27    230     40   1374
 
-V6 and M7 are where the top's spans cross the lanes, in the windows
+The second pass took longer than the first, and the three after it took
+nine minutes together. V6 and M7 are where the top's spans cross the lanes, in the windows
 between the abstract's M7 reservation and the M7 straps. Release 1.0's top
 (run record top_m7_corners) routed in 31 minutes in all, with 6,743
 markers after pass 0. The floorplan, the spans and the flow's stages
 before detailed route are the same here. The inputs that differ are the
 top's 1.2 RTL (9,003 cells against 8,907), the new lane's views and the
 hold repair at global route, which buffered 306 endpoints here. Which of
-them slows the passes was not found in this session.
+them slows the passes was not found.
+
+After extraction the worst paths are ``scan_en`` to ``u_lane6/scan_en``
+(-96.3 ps), which only the flow times, at two core cycles (the sign-off
+modes time scan in the 10 ns shift), and ``s_axi_araddr[5]`` to
+``s_axi_rdata[23]`` and seven more read-data bits (-63.5 to -4.6 ps), as in
+top_m7_corners (-59.8 ps there), whose ECO sized them to pass. The ECO
+started at 21:00.
 
 Not run
 -------
 
-The top's ECO rounds, rail feeds and views, the hand-off folder, sign-off
-of the top, the lane's sign-off inside ``make signoff``, our own checks,
-``make check-clock-pin-skew`` and ``signoff run --release`` had not run when
-this record was written.
+The end of the top's ECO rounds, its rail feeds and views, the hand-off
+folder, sign-off of the top, the lane's sign-off inside ``make signoff``,
+our own checks, ``make check-clock-pin-skew`` and ``signoff run
+--release`` had not run when this record was written.

@@ -266,11 +266,14 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   ECO's route clean in one session, setup +12.8 ps and hold +5.5 ps in the
   flow. `signoff run` on that lane, started beside the run, passed 28
   checks, slack (+10.6 ps), electrical, DRC, LVS, IR and mutants among
-  them, and failed only the record. The top's detailed route is far slower
-  than release 1.0's (first pass 9,413 markers in 41 minutes, second 1,051
-  in 49, where release 1.0's whole route took 31), with most first-pass
-  markers on V6 and M7 where the spans cross the lanes; the cause was not
-  found. The run was in that route when this README was written.
+  them, and failed only the record. The top's detailed route ended clean
+  but took 1 hour 39 minutes (first pass 9,413 markers in 41 minutes,
+  second 1,051 in 49, then 382, 4 and 0), where release 1.0's whole route
+  took 31 minutes; most first-pass markers lie on V6 and M7 where the spans
+  cross the lanes, and the cause was not found. After extraction the flow
+  read -96.3 ps on `scan_en` into a lane (timed only by the flow, at two
+  core cycles) and -63.5 ps on the AXI read data, which the ECO sizes. The
+  run was in the top's ECO when this README was written.
 - The lane's trial layout of release 1.2 (run record lane_trial_1_2): its
   detailed route stayed on 11 markers where the roots of the tagger's 40
   gated calendar trees stand together with the tree builder's
