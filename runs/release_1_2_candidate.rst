@@ -120,7 +120,11 @@ After extraction the worst paths are ``scan_en`` to ``u_lane6/scan_en``
 modes time scan in the 10 ns shift), and ``s_axi_araddr[5]`` to
 ``s_axi_rdata[23]`` and seven more read-data bits (-63.5 to -4.6 ps), as in
 top_m7_corners (-59.8 ps there), whose ECO sized them to pass. The ECO
-started at 21:00.
+started at 21:00. Its first round upsized 179 span drivers (39 stayed over
+their aim), added 422 buffers, resized 13 cells and swapped 28, and split
+three gated clock leaves. It then routed 9,371 nets again with 16,254
+held, far more than release 1.1's rounds, and its router's first pass left
+5,514 markers after about 35 minutes.
 
 Not run
 -------

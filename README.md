@@ -273,7 +273,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   cross the lanes, and the cause was not found. After extraction the flow
   read -96.3 ps on `scan_en` into a lane (timed only by the flow, at two
   core cycles) and -63.5 ps on the AXI read data, which the ECO sizes. The
-  run was in the top's ECO when this README was written.
+  ECO's first round routes 9,371 nets again (5,514 markers after its
+  router's first pass); the run was in that round when this README was
+  written. `make ci` passed on e24f53d in a fresh clone (8 passed, 0
+  failed).
 - The lane's trial layout of release 1.2 (run record lane_trial_1_2): its
   detailed route stayed on 11 markers where the roots of the tagger's 40
   gated calendar trees stand together with the tree builder's
