@@ -19,7 +19,8 @@ top = "fgx_top_tb"
 files = ["tb/fgx_top_tb.sv"]
 plusargs = ["+test=lock_los_rejoin", "+test=lock_frame_slip", "+test=lock_omf_error_a", "+test=lock_omf_error_b",
             "+test=lock_missing_marker", "+test=lock_calendar_at_start", "+test=join_stale_marker",
-            "+test=event_clear_edge", "+test=join_disable_race", "+test=tag_after_learn"]
+            "+test=event_clear_edge", "+test=join_disable_race", "+test=tag_after_learn",
+            "+test=lock_frame_repeat", "+test=lock_frame_skip_bad_crc"]
 
 # Modes
 [[mode]]

@@ -33,10 +33,10 @@ side, a W1C clear at an event's edge, a disable that meets a join, the
 client tags right after a frame is learned, and a multiframe start counted
 a whole frame off. The ten runs of `make check-directed` for rows D1 to D8
 failed on release 1.1's RTL (run record directed_cases_rtl_1_1) and pass on
-main's; they also count for the sign-off's coverage and mutants as an extra
-bench. The two runs for row D9, `lock_frame_repeat` and
+main's. The two runs for row D9, `lock_frame_repeat` and
 `lock_frame_skip_bad_crc`, failed on the locator before its start rule
-took the OMF of frame 0 and of the frame before, and pass on main's. The interface, the
+took the OMF of frame 0 and of the frame before, and pass on main's. All
+twelve count for the sign-off's coverage and mutants as an extra bench. The interface, the
 specification and the reference model state the new rules; the main one is
 that multiframe lock comes only from two good frames in a row, so a lane's
 first multiframe start is a multiframe later than before. The lane, the
@@ -177,7 +177,7 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - Two Rumur models (`make model`, outside CI) and the Python reference model.
 - RTL of both levels, frozen, with coverage in CI from freeze on.
 - The self-checking bench: twelve sign-off runs, and the twelve directed
-  runs of `make check-directed`, ten of which count as an extra bench for
+  runs of `make check-directed`, which count as an extra bench for
   coverage and mutants. The twelve sign-off runs take about 31 s
   together, timed one at a time on this machine with another job on half
   its cores, under the 40 s that the bench keeps. Mutants in CI: the bench
@@ -296,12 +296,6 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   IR among them; its last checks (mutants, levels, goals, faults, record)
   did not run. That lane's RTL was replaced by 41031e2's, laid out in
   release_1_2_candidate.
-- The runs `lock_frame_repeat` and `lock_frame_skip_bad_crc` are not in
-  the sign-off's extra bench, so they count for neither coverage nor
-  mutants. On main's RTL the repeat case has lane 3 join in step at its
-  next multiframe start, and the skip case has it refused by the group
-  that started without it, after which the group restarts with all four
-  lanes in step.
 - The sign-off's `test=skew_limit` and the group-start runs place the
   latest lane at `DESKEW_DEPTH - 45` entries, one entry inside the tolerance
   of the specification's Skew tolerance section.
