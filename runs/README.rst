@@ -382,3 +382,13 @@ diagnosis and what followed.
      - 0
      - 0 after detailed route at both levels
      - lane 12,219 cells after synthesis; top 9,003
+   * - release_1_2_timeline
+     - both
+     - 954f5dd
+     - release run stopped in the top's detailed route at nine hours projected; candidate build taken on through three ECO rounds and make signoff (FAIL: top LVS and routing on one short left by the ECO's resume session; four-state reset unknown outputs at both levels)
+     - lane +10.6, top +19.8 (sign-off)
+     - 0
+     - lane +5.5, top +7.8 (sign-off)
+     - 0
+     - 1 short (VDD to net2955, M6)
+     - lane 12,219 cells after synthesis; top 9,003

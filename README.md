@@ -19,12 +19,14 @@ record rail_feed_trial_1_1).
 
 ## Status
 
-**Release 1.2 is in progress on main: its RTL, bench and documents have
-landed, the lane has been laid out from its final RTL (commit 41031e2) and
-passes every sign-off check but the record of figures, which the release
-run renews, and the top is not yet laid out. Neither level is signed off.**
-It
-mends eight faults of release 1.1's RTL that misalign or mis-tag client
+**Release 1.2 is in progress on main and is not signed off.** Its RTL,
+bench and documents have landed, and both levels have been laid out from
+its final RTL, but no clean rebuild has yet run to its end: at 8 threads
+`make signoff` takes about nine hours on this machine, most of it in the
+top's four detailed routes (run record release_1_2_timeline). The layout
+figures below are still release 1.1's.
+
+Release 1.2 mends nine faults of release 1.1's RTL that misalign or mis-tag client
 data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
 review, rows D1 to D9): the locks after a loss of signal, one OMF bit error
 before multiframe lock, a multiframe start without its marker, the calendar
@@ -46,7 +48,7 @@ last stage (`7_feed`), and the lane keeps the core frozen with the RTL.
 Release 1.1's patch (`flow/fgx_top/patch.tcl`, `scripts/start_patch.py`,
 `flow/lib/patch.tcl`, `scripts/check_patch.tcl`,
 `tests/cases/patch_bad.tcl`) stays in the tree, outside the build and CI,
-and runs at commit fcdb658. The figures below are release 1.1's.
+and runs at commit fcdb658.
 
 **Release 1.1 is signed off at both levels.** It is commit fcdb658.
 One `make signoff THREADS=8` of that commit in a fresh clone with an empty
