@@ -272,8 +272,10 @@ proc eco_markers {report routed_nets} {
     {^\s*violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
     set mine 0
     set ruled 0
+    set names {}
     foreach source [split [string trim $sources]] {
       if {![regexp {^net:(.*)$} $source -> name]} continue
+      lappend names $name
       if {[dict exists $routed_nets $name]} { set mine 1 }
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} { set ruled 1 }
@@ -285,7 +287,7 @@ proc eco_markers {report routed_nets} {
     } else {
       set class mine
     }
-    lappend markers [list $class $x0 $y0 $x1 $y1]
+    lappend markers [list $class $x0 $y0 $x1 $y1 $names]
   }
   set listed [regexp -all -line {^\s*violation type:} $text]
   if {[llength $markers] != $listed} { error "read [llength $markers] of the $listed markers in $report" }
@@ -672,15 +674,24 @@ if {[llength $changed] || [dict size $reroute]} {
   }
   close $file
   set areas {}
+  set marker_nets {}
   foreach marker [eco_markers $build/reports/6_eco_drc.rpt $routed_nets] {
-    lassign $marker class x0 y0 x1 y1
+    lassign $marker class x0 y0 x1 y1 names
     if {$class ne "mine"} continue
     lappend areas [lmap value [list [expr {$x0 - $eco_marker_reach_um}] [expr {$y0 - $eco_marker_reach_um}] \
       [expr {$x1 + $eco_marker_reach_um}] [expr {$y1 + $eco_marker_reach_um}]] { expr {round($value * $dbu)} }]
+    foreach name $names {
+      if {[dict exists $routed_nets $name]} { lappend marker_nets $name }
+    }
   }
   file rename -force $build/reports/6_eco_drc.rpt $build/reports/6_eco_drc.session$eco_resume.rpt
   set ::held_guides [dict create]
   set freed [nets_guided_through $areas]
+  # A net of a marker is freed even where its guides miss the marker. In the
+  # top's first round of release 1.2 a short between a routed net's M6 wire
+  # and a lane's VDD strap stayed, because that net was held as special
+  # wiring, which the router does not check against the strap.
+  foreach name $marker_nets { dict set freed $name [$block findNet $name] }
   foreach net [dict values $freed] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     dict set routed_nets [$net getName] $net
