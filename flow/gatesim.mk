@@ -52,9 +52,11 @@ check-reset-x: $(GATESIM_CELLS)
 
 # Each check on a bad input must fail with the line it is meant to print.
 # A sed that matches nothing in the current netlist fails the case. The
-# s_axi_rvalid mutant must also pass the power-up case, since only a reset
-# in mid-traffic is meant to show it. The floating data flops must fail on
-# the data judgement alone, so those runs must count exactly one failure.
+# layout decides which lane chain holds the cut sync-header flop, so its
+# chain is looked up in the chain report. The s_axi_rvalid mutant must also
+# pass the power-up case, since only a reset in mid-traffic is meant to show
+# it. The floating data flops must fail on the data judgement alone, so
+# those runs must count exactly one failure.
 GATESIM_CASES := $(GATESIM)/cases
 
 gatesim-cases: $(GATESIM_CELLS)
@@ -73,14 +75,21 @@ gatesim-cases: $(GATESIM_CELLS)
 	mutate() { \
 	  sed -f tests/cases/gatesim_$$1.sed $$2 > $(GATESIM_CASES)/$$1.v && ! cmp -s $$2 $(GATESIM_CASES)/$$1.v && return; \
 	  echo "FAIL gatesim_cases $$1: tests/cases/gatesim_$$1.sed changed nothing in $$2"; failed=$$((failed + 1)); return 1; }; \
-	if mutate chain_break $(GATESIM_LANE_NETLIST); then \
-	  expect_fail chain_break '^FAIL scan_links fgx_lane chain 1: SI of .*g_sync\[100\]\.stored\[0\].* comes from port 1.b0' \
-	    '^FAIL scan_shift fgx_lane chain 1: ' -- \
-	    $(SCAN_SHIFT) --level fgx_lane --lane-netlist $(GATESIM_CASES)/chain_break.v --work $(GATESIM_CASES)/chain_break_sim; \
-	fi; \
-	if mutate chain_open $(GATESIM_LANE_NETLIST); then \
-	  expect_fail chain_open '^FAIL scan_shift fgx_lane chain 1: .*\([1-9][0-9]* X\)' -- \
-	    $(SCAN_SHIFT) --level fgx_lane --lane-netlist $(GATESIM_CASES)/chain_open.v --work $(GATESIM_CASES)/chain_open_sim; \
+	sync_chain=$$(awk '/^chain /{chain = $$2} index($$0, "g_sync\\[100\\].stored\\[0\\]") {print chain; exit}' \
+	  $(GATESIM_LANE_CHAINS)); \
+	if [ -z "$$sync_chain" ]; then \
+	  echo "FAIL gatesim_cases chain_break chain_open: no chain in $(GATESIM_LANE_CHAINS) holds u_buffer.g_sync[100].stored[0]"; \
+	  failed=$$((failed + 2)); \
+	else \
+	  if mutate chain_break $(GATESIM_LANE_NETLIST); then \
+	    expect_fail chain_break "^FAIL scan_links fgx_lane chain $$sync_chain: SI of .*g_sync\[100\]\.stored\[0\].* comes from port 1.b0" \
+	      "^FAIL scan_shift fgx_lane chain $$sync_chain: " -- \
+	      $(SCAN_SHIFT) --level fgx_lane --lane-netlist $(GATESIM_CASES)/chain_break.v --work $(GATESIM_CASES)/chain_break_sim; \
+	  fi; \
+	  if mutate chain_open $(GATESIM_LANE_NETLIST); then \
+	    expect_fail chain_open "^FAIL scan_shift fgx_lane chain $$sync_chain: .*\([1-9][0-9]* X\)" -- \
+	      $(SCAN_SHIFT) --level fgx_lane --lane-netlist $(GATESIM_CASES)/chain_open.v --work $(GATESIM_CASES)/chain_open_sim; \
+	  fi; \
 	fi; \
 	expect_fail late_scan_enable '^FAIL scan_shift fgx_lane protocol: .* 909 ps before a core_clk edge, 1818 needed' -- \
 	  $(SCAN_SHIFT) --level fgx_lane --lane-netlist $(GATESIM_LANE_NETLIST) --plusarg late_scan_enable \

@@ -7,7 +7,10 @@ module reset_x_tb;
   localparam int AXI_PERIOD = 2 * CORE_PERIOD;
   localparam int RESET_CYCLES = 16;
   localparam int CHECK_CYCLES = 160;
-  localparam int MAX_CYCLES = 12000;
+  // Two group starts 36 frames and one restart at most 66 frames after the
+  // lanes start to search, each with the skew and the delivery, and about
+  // 600 cycles of accesses and traffic between them
+  localparam int MAX_CYCLES = 13500;
 
   // Overhead spacing N = 1 keeps a multiframe at 2,688 words
   localparam int SPACING_N = 1;
@@ -15,14 +18,23 @@ module reset_x_tb;
   localparam int FRAME_BLOCKS = 8 * SPACING;
   localparam int MULTIFRAME_WORDS = 32 * FRAME_BLOCKS / 2;
 
+  // After the core reset ends at its pin, the lanes' locators take PCS input
+  // from the word driven SEARCH_LATENCY edges later. A word that completes an
+  // entry with a multiframe start reaches the client outputs DELIVERY_CYCLES
+  // edges after it was driven, through the write side, the credit loop and
+  // the read side (at the lane, the bench's aligner is the loop).
 `ifdef GATESIM_TOP
   localparam string LEVEL = "fgx_top";
   localparam int LANES = 8;
   localparam int RESET_LATENCY = 3;
+  localparam int SEARCH_LATENCY = 4;
+  localparam int DELIVERY_CYCLES = 13;
 `else
   localparam string LEVEL = "fgx_lane";
   localparam int LANES = 1;
   localparam int RESET_LATENCY = 1;
+  localparam int SEARCH_LATENCY = 1;
+  localparam int DELIVERY_CYCLES = 10;
 `endif
 
   logic core_clk = 1'b0;
@@ -69,6 +81,8 @@ module reset_x_tb;
   logic [LANES-1:0] pcs_valid = '0;
   bit stream_on [LANES];
   longint stream_position [LANES];
+  longint stream_first [LANES];
+  int drive_edge = 0;
 
   // The no_traffic bad input keeps the streams off, so the cases that need
   // traffic must fail
@@ -132,7 +146,8 @@ module reset_x_tb;
   endfunction
 
   // Streams start four frames before a multiframe start, so that every lane
-  // has frame lock when the start arrives
+  // takes multiframe lock at that start and starts writing one multiframe
+  // later
   task automatic start_streams(int lanes);
     longint first;
     if (no_traffic)
@@ -140,6 +155,7 @@ module reset_x_tb;
     first = (longint'(core_edges / MULTIFRAME_WORDS + 2) * 32 - 4) * FRAME_BLOCKS;
     for (int lane = 0; lane < lanes; lane++) begin
       stream_position[lane] = first - lane_skew(lane);
+      stream_first[lane] = stream_position[lane];
       stream_on[lane] = 1'b1;
     end
   endtask
@@ -147,6 +163,7 @@ module reset_x_tb;
   // A new word at every core_clk edge, at full rate
   always @(posedge core_clk) begin
     #200;
+    drive_edge = core_edges;
     for (int lane = 0; lane < LANES; lane++) begin
       if (stream_on[lane]) begin
         pcs_data[132*lane +: 132] = {stream_block(lane, stream_position[lane] + 1),
@@ -159,6 +176,35 @@ module reset_x_tb;
       end
     end
   end
+
+  // Edge by which every traffic lane delivers when the locators search from
+  // the word driven at search_edge, or from a stream's first word. The first
+  // marker found is confirmed a frame later, multiframe lock comes at the CRC
+  // check of the next frame 0 that follows a good frame, and the write side
+  // starts a multiframe after that. A start in block 1 completes its entry
+  // with the next word. The group waits for its latest lane, since the
+  // earliest marker is then 276 entries old and still valid.
+  function automatic int delivery_deadline(int search_edge, int lanes);
+    longint position;
+    longint found;
+    longint locked;
+    longint start;
+    int last_word;
+    int deadline;
+    deadline = 0;
+    for (int lane = 0; lane < lanes; lane++) begin
+      position = stream_position[lane] + 2 * longint'(search_edge - drive_edge - 1);
+      if (position < stream_first[lane])
+        position = stream_first[lane];
+      found = (position + FRAME_BLOCKS - 1) / FRAME_BLOCKS;
+      locked = (found + 2 + 31) / 32 * 32;
+      start = (locked + 32) * FRAME_BLOCKS;
+      last_word = drive_edge + 1 + int'((start - stream_position[lane] + 1) / 2);
+      if (last_word + DELIVERY_CYCLES > deadline)
+        deadline = last_word + DELIVERY_CYCLES;
+    end
+    return deadline;
+  endfunction
 
   // Reset pins by domain, 0 for the core (lane_rst_n at the lane) and 1 for
   // AXI, both low from power-up. The top's synchronizers take three edges
@@ -598,20 +644,23 @@ module reset_x_tb;
     join
   endtask
 
-  task automatic wait_traffic(int timeout, string what);
+  task automatic wait_traffic(int deadline, string what);
     int start;
     start = core_edges;
     while (!traffic_seen()) begin
       @(negedge core_clk);
-      if (core_edges - start > timeout) begin
+      if (core_edges > deadline) begin
         fail($sformatf("%s: client_valid 0x%h after %0d core_clk cycles, 0x%h expected", what, client_valid,
-                       timeout, TRAFFIC_CLIENT_VALID));
+                       deadline - start, TRAFFIC_CLIENT_VALID));
         return;
       end
     end
   endtask
 
   task automatic run_cases();
+    int deadline;
+    int spacing_edge;
+
     // Power-up with idle PCS input. Every lane is enabled after the resets,
     // so that the lock and loss-of-signal logic runs, and status is read back.
     wait (core_rst_n === 1'b1 && axi_aresetn === 1'b1);
@@ -633,8 +682,9 @@ module reset_x_tb;
     write_register(ADDRESS_SPACING, SPACING_N, "OH_SPACING");
     repeat (8) @(posedge axi_clk);
     start_streams(TRAFFIC_LANES);
+    deadline = delivery_deadline(core_edges, TRAFFIC_LANES);
     write_register(ADDRESS_LANE_ENABLE, TRAFFIC_LANE_ENABLE, "LANE_EN");
-    wait_traffic(MULTIFRAME_WORDS + 600, "group start");
+    wait_traffic(deadline, "group start");
     traffic_expected = 1'b1;
     repeat (64) @(posedge core_clk);
     reset_with_responses_held(1'b0);
@@ -657,15 +707,16 @@ module reset_x_tb;
         read_register(ADDRESS_LANE_ENABLE, TRAFFIC_LANE_ENABLE, "LANE_EN during the core reset");
       end
     join
-    wait_traffic(MULTIFRAME_WORDS + 200, "group restart on the PCS traffic after core_rst_n rose");
+    wait_traffic(delivery_deadline(rise_edge[0] + SEARCH_LATENCY, TRAFFIC_LANES),
+                 "group restart on the PCS traffic after core_rst_n rose");
     repeat (16) @(posedge core_clk);
     finish_case($sformatf("traffic on %0d lanes before the reset and again %0d cycles after it",
                           TRAFFIC_LANES, core_edges - 16 - rise_edge[0]));
 
     // Both resets together in mid-traffic. The streams restart four frames
     // before a multiframe start once the core reset has reached the lanes,
-    // so that the group restarts within a few frames instead of a
-    // multiframe later.
+    // so that the group restarts a multiframe and four frames later instead
+    // of up to two multiframes later.
     start_case("both_resets");
     traffic_expected = 1'b1;
     repeat (32) @(posedge core_clk);
@@ -678,10 +729,15 @@ module reset_x_tb;
         start_streams(TRAFFIC_LANES);
       end
     join
+    // The AXI reset set OH_SPACING back to 1023, so the lanes search again
+    // a few words after the first write stores N, taken as SEARCH_LATENCY.
+    // The streams lead by four frames, so a few words do not move the
+    // deadline.
     access_after_axi_reset(8'h00);
+    spacing_edge = core_edges;
     read_register(ADDRESS_SPACING, SPACING_N, "OH_SPACING written after both resets");
     write_register(ADDRESS_LANE_ENABLE, TRAFFIC_LANE_ENABLE, "LANE_EN after both resets");
-    wait_traffic(MULTIFRAME_WORDS + 200, "group restart after both resets");
+    wait_traffic(delivery_deadline(spacing_edge + SEARCH_LATENCY, TRAFFIC_LANES), "group restart after both resets");
     traffic_expected = 1'b1;
     repeat (64) @(posedge core_clk);
     traffic_expected = 1'b0;
@@ -899,13 +955,13 @@ module reset_x_tb;
     aln_read = read_next;
   end
 
-  task automatic wait_traffic(int timeout, string what);
+  task automatic wait_traffic(int deadline, string what);
     int start;
     start = core_edges;
     while (!traffic_seen()) begin
       @(negedge core_clk);
-      if (core_edges - start > timeout) begin
-        fail($sformatf("%s: cli_valid %b after %0d core_clk cycles, 1 expected", what, cli_valid, timeout));
+      if (core_edges > deadline) begin
+        fail($sformatf("%s: cli_valid %b after %0d core_clk cycles, 1 expected", what, cli_valid, deadline - start));
         return;
       end
     end
@@ -928,12 +984,13 @@ module reset_x_tb;
     #200 cfg_oh_spacing = SPACING_N;
     repeat (4) @(posedge core_clk);
     start_streams(1);
-    wait_traffic(MULTIFRAME_WORDS + 600, "join");
+    wait_traffic(delivery_deadline(core_edges, 1), "join");
     traffic_expected = 1'b1;
     repeat (64) @(posedge core_clk);
     traffic_expected = 1'b0;
     lane_reset_pulse();
-    wait_traffic(MULTIFRAME_WORDS + 200, "rejoin on the PCS traffic after lane_rst_n rose");
+    wait_traffic(delivery_deadline(rise_edge[0] + SEARCH_LATENCY, 1),
+                 "rejoin on the PCS traffic after lane_rst_n rose");
     repeat (16) @(posedge core_clk);
     finish_case($sformatf("traffic before the reset and again %0d cycles after it", core_edges - 16 - rise_edge[0]));
   endtask

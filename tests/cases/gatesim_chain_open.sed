@@ -1,2 +1,2 @@
-# Lane chain 1 open at one sync-header flop, whose scan input floats
+# A lane chain open at one sync-header flop, whose scan input floats
 /^ SDFHx[0-9]_ASAP7_75t_[A-Z]* \\u_buffer\.g_sync\[100\]\.stored\[0\]\$_DFF_P_ /,/\.SI(/s/\.SI([^)]*)/.SI()/
