@@ -170,9 +170,14 @@ module fgx_oh_locator (
         end
     end
 
-    // frame start bookkeeping
+    // frame start bookkeeping. The frame count and the OMF mismatch reach
+    // the multiframe lock terms, so they start from reset values.
     always @(posedge clock) begin
-        if (frame_start) begin
+        if (!reset_n) begin
+            missed_starts <= 2'd0;
+            frame_number <= 5'd0;
+            omf_mismatch <= 1'b0;
+        end else if (frame_start) begin
             missed_starts <= (overhead_marker || candidate) ? 2'd0 : missed_starts + 2'd1;
             frame_number <= frame_following;
             omf_mismatch <= mf_lock && omf_unexpected;

@@ -107,8 +107,17 @@ module fgx_slot_tagger (
     always @(posedge position_clock) begin
         blocks_to_overhead <= overhead0 ? reload_after_block0 : (overhead1 ? reload_after_block1 : position - 15'd2);
         block_in_frame <= overhead ? overhead_index + 3'd1 : overhead_index;
-        frame_number <= overhead_frame;
         slot_count <= overhead ? slot_plus1 : slot_plus2;
+    end
+
+    // The frame count names the calendar entry that a good frame writes,
+    // so it starts from a reset value.
+    always @(posedge clock) begin
+        if (!reset_n) begin
+            frame_number <= 5'd0;
+        end else if (read_valid) begin
+            frame_number <= overhead_frame;
+        end
     end
 
     always @(posedge clock) begin
