@@ -61,33 +61,52 @@ handoff: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(MODE_SDC_FILES) build/fgx_lane/6
 
 # Every level rebuilt to GDS, the sign-off command at each, then the
 # project's own checks. Every step runs; any failure fails the target.
-# Two streams, layout and simulation, which share no target
+# The RTL benches start at once, and the lane's sign-off as soon as its
+# views are out, beside the top's layout, which reads nothing that they
+# write. The top's sign-off reads the lane's report, so it waits for it.
+LANE_HANDOFF_FILES := $(LANE_VIEW_FILES) $(filter build/fgx_lane/%,$(MODE_SDC_FILES)) \
+  build/fgx_lane/6_final.spef build/fgx_lane/6_final.gds
+RTL_CHECKS := check-latency check-group-start check-directed
 LAYOUT_CHECKS := check-lane check-rail-feed check-top-final check-top-clock check-top-views check-top-abstract \
   check-neighbour-bus check-flat check-power-sources check-clock-pin-skew
-SIMULATION_CHECKS := check-scan-shift check-reset-x gatesim-cases check-latency check-group-start check-directed \
-  check-latency-gates
-OWN_CHECKS := $(LAYOUT_CHECKS) $(SIMULATION_CHECKS)
+SIMULATION_CHECKS := check-scan-shift check-reset-x gatesim-cases check-latency-gates
+OWN_CHECKS := $(RTL_CHECKS) $(LAYOUT_CHECKS) $(SIMULATION_CHECKS)
 
 # The own checks read only the build and hand-off folders, so they run
-# beside the two sign-off runs, into logs that are printed when all end.
-# The sign-off runs take SIGNOFF_JOBS cores, so that with the checks' own
+# beside the sign-off runs, into logs that are printed when all end. The
+# sign-off runs take SIGNOFF_JOBS cores, so that with the checks' own
 # THREADS the machine's cores are not oversubscribed.
 SIGNOFF_JOBS ?= 6
+LANE_SIGNOFF_JOBS ?= 4
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 own_check_stream = ( own=0; for check in $(1); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; own=1; }; \
 	done; exit $$own ) > build/signoff/own_checks_$(2).log 2>&1
 
-signoff: handoff $(TOP_BUILD)/1_synth.v
-	@mkdir -p build/signoff; status=0; \
-	$(call own_check_stream,$(LAYOUT_CHECKS),layout) & layout_checks=$$!; \
-	$(call own_check_stream,$(SIMULATION_CHECKS),simulation) & simulation_checks=$$!; \
-	signoff run signoff/fgx_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fgx_lane || status=1; \
-	signoff run signoff/fgx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fgx_top || status=1; \
-	wait $$layout_checks || status=1; \
-	wait $$simulation_checks || status=1; \
-	for stream in layout simulation; do \
+signoff:
+	@mkdir -p build/signoff; status=0; streams="rtl"; \
+	$(call own_check_stream,$(RTL_CHECKS),rtl) & rtl_checks=$$!; \
+	if $(MAKE) --no-print-directory $(LANE_HANDOFF_FILES); then \
+	  signoff run signoff/fgx_lane.toml -j $(LANE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fgx_lane \
+	    > build/signoff/fgx_lane.log 2>&1 & lane_signoff=$$!; \
+	  if $(MAKE) --no-print-directory handoff $(TOP_BUILD)/1_synth.v; then \
+	    streams="rtl layout simulation"; \
+	    $(call own_check_stream,$(LAYOUT_CHECKS),layout) & layout_checks=$$!; \
+	    $(call own_check_stream,$(SIMULATION_CHECKS),simulation) & simulation_checks=$$!; \
+	    wait $$lane_signoff || status=1; \
+	    signoff run signoff/fgx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/fgx_top || status=1; \
+	    wait $$layout_checks || status=1; \
+	    wait $$simulation_checks || status=1; \
+	  else \
+	    echo "FAIL the top's layout"; status=1; wait $$lane_signoff || status=1; \
+	  fi; \
+	  echo "== sign-off of fgx_lane (build/signoff/fgx_lane.log)"; cat build/signoff/fgx_lane.log; \
+	else \
+	  echo "FAIL the lane's layout"; status=1; \
+	fi; \
+	wait $$rtl_checks || status=1; \
+	for stream in $$streams; do \
 	  echo "== own checks, $$stream (build/signoff/own_checks_$$stream.log)"; cat build/signoff/own_checks_$$stream.log; \
 	done; \
 	python3 scripts/find_withdrawn.py build/fgx_lane build/fgx_top $(HANDOFF) || status=1; \
