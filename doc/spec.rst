@@ -1640,7 +1640,14 @@ enabled again and the PCS words start again, so that the group restarts. The
 lane runs its own reset from power-up and under traffic. Each AXI reset
 falls while the master holds a read and a write response, and an AXI read
 and write are offered in the first cycle after it. PCS words keep arriving
-through every core reset, and the group must start again on them. No control
+through every core reset, and the group must start again on them. The
+restart is due by an exact edge, which the bench derives from each lane's
+stream position when its locator starts to search: the first marker is
+confirmed a frame later, multiframe lock comes at the CRC check of the next
+frame 0 that follows a good frame, the write side starts a multiframe after
+that, and the group waits
+for its latest lane and then for the pipeline (13 cycles at the top, 10 at
+the lane). No control
 output may ever be unknown, and every control output of a reset's clock
 domain must be 0 from the fourth edge after the pin falls until the third
 edge after it rises (the second and the first at the lane).
