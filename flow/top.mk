@@ -150,7 +150,7 @@ $(TOP_BUILD)/6_1_fill.odb: $(TOP_BUILD)/6_1_fill.stamp
 	@$(call TOP_SUMMARY,6_1_fill)
 
 $(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/6_1_fill.odb $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib
-	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_sessions.sh flow/lib/top_clock.tcl flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl)
+	$(call stamp,$(TOP_BUILD)/6_1_fill.odb $(TOP_LANE_FILES) $(TOP_LANE_VIEWS)/fgx_lane_typical.lib $(TOP_FLOW_LIB) flow/lib/eco.tcl flow/lib/eco_sessions.sh flow/lib/top_clock.tcl flow/fgx_top/eco.tcl flow/fgx_top/edges.tcl scripts/eco_round_clean.py,$(TOP_ECO_ROUNDS) $(TOP_ECO_HOLD_FLOOR_PS))
 
 # Every round after the first starts from the one before, routed and
 # extracted. In the first, the clock leaves' new gates and wires moved the
@@ -167,16 +167,28 @@ TOP_ECO_ROUNDS := 3
 TOP_ECO_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \
   reports/6_final.timing.txt reports/6_final.internal.txt
 
+# A later round runs only while the last one's extraction shows a setup or
+# slew or capacitance violation, or hold under TOP_ECO_HOLD_FLOOR_PS. Flat
+# timing read hold 6 ps lower than the flow at the lanes' inputs in the
+# release 1.2 preview (+2.7 ps at FF against +8.7 ps), so the floor keeps 8.
+TOP_ECO_HOLD_FLOOR_PS := 8.0
+top_eco_clean = python3 scripts/eco_round_clean.py $(TOP_BUILD)/reports/6_final.summary.txt --hold-floor $(TOP_ECO_HOLD_FLOOR_PS)
+
 define top_eco_round
-	@echo "ECO round $(1) of fgx_top"
-	@rm -rf $(TOP_BUILD)/eco_round$(1) && mkdir -p $(TOP_BUILD)/eco_round$(1)/reports $(TOP_BUILD)/eco_round$(1)/logs
-	@cp $(TOP_BUILD)/macros.tcl $(TOP_BUILD)/eco_round$(1)/
-	@cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco_round$(1)/6_1_fill.odb && cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/eco_round$(1)/6_1_fill.spef
-	@/usr/bin/time -f "6_final_round$(1): %e s" -o $(TOP_BUILD)/reports/6_final_round$(1).time \
-	  env $(TOP_ENV) BUILD_DIR=$(TOP_BUILD)/eco_round$(1) ECO_ROUND=$(1) flow/lib/eco_sessions.sh $(OPENROAD) \
-	  > $(TOP_BUILD)/logs/6_final_round$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_final_round$(1).log; exit 1; }
-	@$(call TOP_SUMMARY,6_final_round$(1))
-	@for file in $(TOP_ECO_FILES); do mv $(TOP_BUILD)/eco_round$(1)/$$file $(TOP_BUILD)/$$file; done
+	@if $(top_eco_clean); then \
+	  echo "ECO round $(1) of fgx_top: not run"; \
+	else \
+	  echo "ECO round $(1) of fgx_top" && \
+	  rm -rf $(TOP_BUILD)/eco_round$(1) && mkdir -p $(TOP_BUILD)/eco_round$(1)/reports $(TOP_BUILD)/eco_round$(1)/logs && \
+	  cp $(TOP_BUILD)/macros.tcl $(TOP_BUILD)/eco_round$(1)/ && \
+	  cp $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/eco_round$(1)/6_1_fill.odb && \
+	  cp $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/eco_round$(1)/6_1_fill.spef && \
+	  { /usr/bin/time -f "6_final_round$(1): %e s" -o $(TOP_BUILD)/reports/6_final_round$(1).time \
+	    env $(TOP_ENV) BUILD_DIR=$(TOP_BUILD)/eco_round$(1) ECO_ROUND=$(1) flow/lib/eco_sessions.sh $(OPENROAD) \
+	    > $(TOP_BUILD)/logs/6_final_round$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_final_round$(1).log; exit 1; }; } && \
+	  $(call TOP_SUMMARY,6_final_round$(1)) && \
+	  for file in $(TOP_ECO_FILES); do mv $(TOP_BUILD)/eco_round$(1)/$$file $(TOP_BUILD)/$$file || exit 1; done; \
+	fi
 
 endef
 

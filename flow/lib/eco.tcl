@@ -751,6 +751,10 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 foreach corner {slow typical fast} { read_spef -corner $corner $build/6_final.spef }
 report_stage 6_final
+set file [open $build/reports/6_final.summary.txt a]
+puts $file "slew violations: [sta::max_slew_violation_count]"
+puts $file "capacitance violations: [sta::max_capacitance_violation_count]"
+close $file
 write_layout_boxes $build/reports/6_final.boxes
 if {$eco_patch ne ""} { patch_check $eco_patch $build/reports/6_patch_check.txt }
 if {$markers} { error "$markers routing violations remain after the ECO" }
