@@ -175,6 +175,49 @@ chain 1 while the cut flop now sits in chain 0.
 The top's layout picture of the continued build is
 ``runs/fgx_top_final_1_2.png`` (its ``7_feed`` stage).
 
+Mends after the preview
+-----------------------
+
+The locator's frame count, OMF mismatch and missed-start count and the
+tagger's frame count now take reset values (88dfaa5). The bench's waits
+follow release 1.2's lock rules (5bd0fc2). With both, the four-state
+reset simulation passes on the synthesis netlists of both levels (lane 49
+s, top 837 s) and still fails on the preview's layout netlists, on the same
+unknown outputs as above. ``gatesim-cases`` on those layout netlists passes
+eight of its ten cases, the two chain cases among them; the two cases that
+judge one floating data bit need a run without unknown outputs, and pass on
+the synthesis netlists once their sed patterns allow the synthesis
+netlist's indentation (not in the tree). The sign-off's bench, coverage
+and mutants pass at both levels on the new RTL.
+
+We ran the ECO's first round again on the preview's extracted top
+(``6_1_fill.odb``) at 6 threads with main's ECO, to see the resume
+session's change at work, and with one more change under trial: span
+repeaters in the first round as well. The first session ended on the same
+short (net2955 against lane 1's VDD strap) and one more, on M2 beside a new
+repeater. The second session freed 153 nets, net2955 among them, and ended
+with no marker. net2955 has no M6 shape at the old marker afterwards,
+against one in the preview's round.
+
+The repeaters did not help. After the first session's extraction the
+round read setup -123.0 ps on 3 endpoints, hold -3.9 ps on 14 and 13 slew
+violations, against -114.0 ps, -3.7 ps and 9 without them, so the change
+was not taken. On the preview's own rounds, the second left setup -0.6 ps
+on one endpoint, hold +6.3 ps and three pins over the 320 ps slew limit
+(``lane_corner_350/A`` at 346.7 ps), which the third round repaired. So
+all three rounds were needed there. The second and third rounds now run
+only while the last one leaves a setup, slew or capacitance violation or
+hold under 8 ps (``scripts/eco_round_clean.py``). The script returned 1 on
+summaries with setup -0.6 ps, hold 6.3 ps, three slew violations and a
+missing line, and 0 on the preview's final figures with no violation.
+
+The top's detailed route is area bound, not net bound. A probe freed
+1,800 nets on the preview's final top and ran the router's first pass at 4
+threads: it reached 20% after 14 minutes with the full power grid and
+after 11 without the M8 and M9 straps and their vias, so the upper grid
+costs about a quarter of each pass. The grid stays, since the IR budget
+needs it.
+
 Not run
 -------
 

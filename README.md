@@ -20,11 +20,16 @@ record rail_feed_trial_1_1).
 ## Status
 
 **Release 1.2 is in progress on main and is not signed off.** Its RTL,
-bench and documents have landed, and both levels have been laid out from
-its final RTL, but no clean rebuild has yet run to its end: at 8 threads
-`make signoff` takes about nine hours on this machine, most of it in the
-top's four detailed routes (run record release_1_2_timeline). The layout
-figures below are still release 1.1's.
+bench and documents have landed. A preview build of the RTL before 88dfaa5
+was laid out at both levels and run through `make signoff`: the lane
+passed sign-off, and the top failed LVS and routing on one short that the
+ECO's resume session had left, while the four-state reset simulation found
+unknown control outputs at both levels (run record release_1_2_timeline).
+Both are mended on main (2bc380b, 88dfaa5), and a trial of main's RTL is
+being laid out. No clean rebuild has run to its end: at 8 threads `make
+signoff` took about nine hours, most of it in the top's four detailed
+routes, which is more than one working session. The layout figures below
+are still release 1.1's.
 
 Release 1.2 mends nine faults of release 1.1's RTL that misalign or mis-tag client
 data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
@@ -33,7 +38,9 @@ before multiframe lock, a multiframe start without its marker, the calendar
 at a join right after frame lock, a marker from an earlier run of the write
 side, a W1C clear at an event's edge, a disable that meets a join, the
 client tags right after a frame is learned, and a multiframe start counted
-a whole frame off. The ten runs of `make check-directed` for rows D1 to D8
+a whole frame off. The frame counts of the locator and the tagger also take
+reset values now, since the gate netlists of the preview left control
+outputs unknown after a reset in mid-traffic. The ten runs of `make check-directed` for rows D1 to D8
 failed on release 1.1's RTL (run record directed_cases_rtl_1_1) and pass on
 main's. The two runs for row D9, `lock_frame_repeat` and
 `lock_frame_skip_bad_crc`, failed on the locator before its start rule
@@ -186,7 +193,7 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   catches 30 of 30 and 20 of 20 at the top and meets both bars at the lane.
   Release 1.1's three survivors at the lane needed a spacing of 0 or a join
   of a member, which the interface rules out; the three on release 1.2's
-  lane (run record release_1_2_candidate) have not been read yet.
+  lane are read in the run record release_1_2_timeline (see Open).
 - Release 1.0 (f5b1c8c), release 1.0.1 (4c227eb) and release 1.1
   (fcdb658): each one `make signoff` from an empty build folder, both
   levels SIGNOFF PASS in it and in `signoff run --release` (run records
@@ -249,55 +256,49 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   levels, clock skew and insertion at the top, the bump feed points, and
   the withdrawn shape.
 - The top's ECO rounds after the first share one recipe, with their number
-  in `TOP_ECO_ROUNDS`.
+  in `TOP_ECO_ROUNDS`; a round whose predecessor left no violation is not
+  run.
 
 ### Open
 
-- Release 1.2 is not signed off: the top's place and route on the new
-  lane, sign-off at both levels, the figures in `runs/signoff.csv`, the
-  clean rebuild from one `make signoff`, the hand-off views and the skew
-  allowed between the `axi_clk` and `core_clk` pins (Itzehoe-FGX
-  integration notes, Clocks) are still to come. The flow's `7_feed` stage
-  and `make check-clock-pin-skew` have not yet run on a routed top. The
-  record check needs new figures: the workload run's cycles rose from 2,409
-  to 5,097 and the lane's power fell from 36.9 to 31.4 mW, so `make signoff
-  SIGNOFF_FLAGS=--record` renews them.
-- The release run of 41031e2 (run record release_1_2_candidate, `make
-  signoff THREADS=8 SIGNOFF_FLAGS=--record` from an empty build folder)
-  laid out the lane in 50 minutes: detailed route clean in 25 minutes, the
-  ECO's route clean in one session, setup +12.8 ps and hold +5.5 ps in the
-  flow. `signoff run` on that lane, started beside the run, passed 28
-  checks, slack (+10.6 ps), electrical, DRC, LVS, IR and mutants among
-  them, and failed only the record. The top's detailed route ended clean
-  but took 1 hour 39 minutes (first pass 9,413 markers in 41 minutes,
-  second 1,051 in 49, then 382, 4 and 0), where release 1.0's whole route
-  took 31 minutes; most first-pass markers lie on V6 and M7 where the spans
-  cross the lanes, and the cause was not found. After extraction the flow
-  read -96.3 ps on `scan_en` into a lane (timed only by the flow, at two
-  core cycles) and -63.5 ps on the AXI read data, which the ECO sizes. The
-  ECO's first round routes 9,371 nets again (5,514 markers after its
-  router's first pass); the run was in that round when this README was
-  written. `make ci` passed on e24f53d in a fresh clone (8 passed, 0
-  failed).
-- The lane's trial layout of release 1.2 (run record lane_trial_1_2): its
-  detailed route stayed on 11 markers where the roots of the tagger's 40
-  gated calendar trees stand together with the tree builder's
-  double-spacing rule. The clock-tree stage now takes that rule off the
-  nets below a clock gate, and the lane then routed clean in 24 minutes at
-  8 threads (release 1.1's took 114). The router also stops after its pass
-  6 now and leaves what remains to the ECO. Sign-off on that lane failed
-  two checks: setup on 51 PCS inputs (-4.9 ps at SS, where the flow read
-  +5.0 ps, because sign-off's extraction puts the mean clock arrival, from
-  which the port budget counts, 10 ps later) and slew on 17 test-enable
-  pins of the synchronizers' clock gates (334 ps at FF against 320, one
-  buffer driving 98 of them). With the ECO's setup margin at 15 ps the
-  setup check passed in a second sign-off run. The ECO now also builds a
-  new scan-enable tree on every net that drives more than 24 SE pins, after
-  which the flow's own timer reads that pin at 16 ps at FF. Sign-off on
-  that lane passed every check that ended, electrical, slack, DRC, LVS and
-  IR among them; its last checks (mutants, levels, goals, faults, record)
-  did not run. That lane's RTL was replaced by 41031e2's, laid out in
-  release_1_2_candidate.
+- Release 1.2 is not signed off: the clean rebuild from one `make
+  signoff`, sign-off at both levels on main's RTL, the figures in
+  `runs/signoff.csv`, the hand-off views and the skew allowed between the
+  `axi_clk` and `core_clk` pins (Itzehoe-FGX integration notes, Clocks)
+  are still to come. The record check needs new figures (the workload
+  run's cycles rose from 2,409 to 5,097, the lane's power fell from 36.9 to
+  31.4 mW), which `make signoff SIGNOFF_FLAGS=--record` renews.
+- The release run does not fit in one working session yet. At 8 threads
+  the lane took 59 minutes, the top 38 minutes to global route, 100 in its
+  detailed route and about four hours in its three ECO rounds, each of
+  which routes the whole die twice, whatever the number of nets it frees
+  (run record release_1_2_timeline). `make signoff` now runs the RTL
+  benches and the lane's sign-off beside the top's layout, and skips an
+  ECO round that would find nothing to repair, but the preview needed all
+  three rounds. Span repeaters in the first round and a lighter upper grid
+  were tried and not taken. The plan is a release run at 14 threads
+  started at a session's beginning; its length at that count has not been
+  measured.
+- The preview of release 1.2 (run record release_1_2_timeline, the RTL
+  before 88dfaa5): the lane passed sign-off (28 checks, setup +10.6 ps,
+  hold +5.5 ps, 31.41 mW); the top passed every check but routing and LVS,
+  on one short between net2955 and lane 1's VDD strap on M6 that the ECO's
+  resume session held as special wiring instead of routing it again
+  (mended in 2bc380b, and seen cleared in a repeat of that round); every
+  own layout check passed, and the four-state reset simulation failed at
+  both levels, on the frame counts without reset (mended in 88dfaa5). The
+  flow's `scan_en` timing into the lanes (two core cycles, which the flow
+  alone times) read -107.8 ps before the ECO's repeaters: the path crosses
+  the die on about 1,000 ps of repeaters and meets the lane's 377 ps setup
+  arc at SS.
+- The lane's sign-off draw leaves three mutants alive (20, 91 and 103).
+  From the RTL none of them reaches a specified output at the top's ports,
+  and the twelve directed runs catch none of them; this is reasoning, and
+  no bench at the lane's own ports was written for 20 and 103 (run record
+  release_1_2_timeline).
+- The four-state reset simulation has run on main's RTL only on synthesis
+  netlists. Its two data cases in `make gatesim-cases` need a layout
+  netlist without unknown outputs and have not passed on one yet.
 - The sign-off's `test=skew_limit` and the group-start runs place the
   latest lane at `DESKEW_DEPTH - 45` entries, one entry inside the tolerance
   of the specification's Skew tolerance section.
@@ -396,13 +397,20 @@ global placement with the floorplan, scan and withdrawn-shape checks, and
 `make` rebuilds both levels to GDS and collects the hand-off views in
 `build/handoff`. `make signoff` does the same, then runs `signoff run` at
 both levels and the project's own checks, and fails at the end on any miss.
-The own checks run beside the two sign-off runs, which take
-`SIGNOFF_JOBS` cores (default 6), in two streams, layout and simulation,
-into `build/signoff/own_checks_layout.log` and
-`build/signoff/own_checks_simulation.log`, printed when all end.
+The RTL benches (`check-latency`, `check-group-start`, `check-directed`)
+start at once, into `build/signoff/own_checks_rtl.log`, and the lane's
+sign-off (`LANE_SIGNOFF_JOBS` cores, default 4, log
+`build/signoff/fgx_lane.log`) as soon as the lane's views are written,
+both beside the top's layout. The other own checks run beside the top's
+sign-off, which takes `SIGNOFF_JOBS` cores (default 6), in two streams,
+layout and simulation, into `build/signoff/own_checks_layout.log` and
+`build/signoff/own_checks_simulation.log`. All logs are printed when all
+end.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the
 same sign-off runs.
-It took 6 h 27 min at 8 threads in the run record release_1_1: the lane
+Release 1.2's took about nine hours at 8 threads in the preview (run
+record release_1_2_timeline), before the overlap above. Release 1.1's
+took 6 h 27 min at 8 threads in the run record release_1_1: the lane
 2 h 3 min (114 min of it in detailed route), the top 2 h 52 min (detailed
 route 44 min, the ECO's three rounds 50, 30 and 21 min, the patch stage 11
 min, which the flow no longer has), and sign-off and our checks side by
