@@ -218,6 +218,45 @@ after 11 without the M8 and M9 straps and their vias, so the upper grid
 costs about a quarter of each pass. The grid stays, since the IR budget
 needs it.
 
+Trial of main's RTL
+-------------------
+
+A clone of main's RTL (88dfaa5) with the flow changes above was laid out
+from an empty build folder: the lane at 6 threads, then ``make signoff
+THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record`` on it. The machine was
+shared with the ECO repeat above, the bench runs of the RTL change and a CI
+run, so the times are upper bounds. We stopped the trial in the top's first
+ECO round, at the end of the working session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - lane, synthesis to views (6 threads)
+     - 1 h 42 min, of it detailed route 36 min; the first ECO ended on a
+       changed flow script and ran again
+     - sign-off PASS, 28 checks: setup +14.0 ps, hold +5.5 ps, 31.42 mW,
+       12,308 cells after synthesis
+   * - RTL benches, beside the lane
+     - ended 24 minutes into ``make signoff``
+     - 25 of 25 runs pass (latency, group start, directed)
+   * - top, synthesis to global route
+     - 27 min (global route 16)
+     - no overflow, 20.9% of the resources used; setup -13.4 ps on one
+       endpoint and hold +12.0 ps after its repair
+   * - top, detailed route
+     - 1 h 44 min (pass 0 45 min, pass 1 48)
+     - 7,734, 912, 388 and so on to 0 markers
+   * - top, after extraction
+     - 2 min
+     - setup -57.8 ps on 14 endpoints, hold -4.6 ps on 17 (the preview:
+       -96.3 ps on 14, -6.9 ps on 70)
+
+The lane's sign-off ran beside the top's detailed route and ended five
+minutes into it.
+
 Not run
 -------
 

@@ -25,8 +25,8 @@ was laid out at both levels and run through `make signoff`: the lane
 passed sign-off, and the top failed LVS and routing on one short that the
 ECO's resume session had left, while the four-state reset simulation found
 unknown control outputs at both levels (run record release_1_2_timeline).
-Both are mended on main (2bc380b, 88dfaa5), and a trial of main's RTL is
-being laid out. No clean rebuild has run to its end: at 8 threads `make
+Both are mended on main (2bc380b, 88dfaa5). A trial of main's RTL passed
+sign-off at the lane and reached the top's ECO before this session ended. No clean rebuild has run to its end: at 8 threads `make
 signoff` took about nine hours, most of it in the top's four detailed
 routes, which is more than one working session. The layout figures below
 are still release 1.1's.
