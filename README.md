@@ -26,9 +26,9 @@ passed sign-off, and the top failed LVS and routing on one short that the
 ECO's resume session had left, while the four-state reset simulation found
 unknown control outputs at both levels (run record release_1_2_timeline).
 Both are mended on main (2bc380b, 88dfaa5). A trial of main's RTL passed
-sign-off at the lane and reached the top's ECO before this session ended. No clean rebuild has run to its end: at 8 threads `make
+sign-off at the lane and reached the top's ECO, where it was stopped. No clean rebuild has run to its end: at 8 threads `make
 signoff` took about nine hours, most of it in the top's four detailed
-routes, which is more than one working session. The layout figures below
+routes, which is too long for the time available. The layout figures below
 are still release 1.1's.
 
 Release 1.2 mends nine faults of release 1.1's RTL that misalign or mis-tag client
@@ -268,7 +268,8 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   are still to come. The record check needs new figures (the workload
   run's cycles rose from 2,409 to 5,097, the lane's power fell from 36.9 to
   31.4 mW), which `make signoff SIGNOFF_FLAGS=--record` renews.
-- The release run does not fit in one working session yet. At 8 threads
+- The release run is too long to finish and be recorded in the time
+  available. At 8 threads
   the lane took 59 minutes, the top 38 minutes to global route, 100 in its
   detailed route and about four hours in its three ECO rounds, each of
   which routes the whole die twice, whatever the number of nets it frees
@@ -277,7 +278,7 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   ECO round that would find nothing to repair, but the preview needed all
   three rounds. Span repeaters in the first round and a lighter upper grid
   were tried and not taken. The plan is a release run at 14 threads
-  started at a session's beginning; its length at that count has not been
+  with the machine to itself; its length at that count has not been
   measured.
 - The preview of release 1.2 (run record release_1_2_timeline, the RTL
   before 88dfaa5): the lane passed sign-off (28 checks, setup +10.6 ps,
