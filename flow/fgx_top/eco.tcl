@@ -187,6 +187,24 @@ proc eco_split_leaves {slow_nets} {
   puts "ECO clock leaves split: $count"
 }
 
+# A driver's place on eco_span_sizes. A size that the list skips, such as
+# the BUFx5 that the placer's repair gives, stands just below the next
+# stronger size there. In release 1.2's first clean rebuild one BUFx5 span
+# was passed over in all three rounds and read 320.3 ps at SS in sign-off.
+proc span_size_index {family} {
+  global eco_span_sizes
+  set index [lsearch -exact $eco_span_sizes $family]
+  if {$index >= 0} { return $index }
+  if {![regexp {^BUFx(\d+)} $family -> drive]} { return -1 }
+  set index 0
+  foreach size $eco_span_sizes {
+    regexp {^BUFx(\d+)} $size -> strength
+    if {$strength > $drive} { return [expr {$index - 1}] }
+    incr index
+  }
+  return -1
+}
+
 # Drivers of long spans, upsized on the extracted wires (see eco_span_slew_ps)
 proc eco_span_drivers {} {
   global moved reroute eco_span_slew_ps eco_span_sizes eco_span_um
@@ -214,7 +232,7 @@ proc eco_span_drivers {} {
     set worst 0.0
     foreach pin $pins { set worst [expr {max($worst, [pin_slew $pin slow])}] }
     if {$worst <= $eco_span_slew_ps} continue
-    set start [lsearch -exact $eco_span_sizes $family]
+    set start [span_size_index $family]
     if {$start < 0} continue
     set before $worst
     set now $master
