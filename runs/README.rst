@@ -392,3 +392,13 @@ diagnosis and what followed.
      - 0
      - 1 short (VDD to net2955, M6)
      - lane 12,219 cells after synthesis; top 9,003
+   * - release_1_2_rebuild
+     - both
+     - 7d418d1
+     - make signoff THREADS=14 from an empty folder in 2 h 43 min (FAIL: the top's electrical check, one pin at 320.3 ps against 320 ps at SS); the lane's signoff run --release PASS; every own check PASS
+     - lane +14.0, top +24.9 (sign-off)
+     - 0
+     - lane +5.5, top +8.2 (sign-off)
+     - 0
+     - 0
+     - lane 12,308 cells after synthesis; top 9,003

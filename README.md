@@ -19,17 +19,21 @@ record rail_feed_trial_1_1).
 
 ## Status
 
-**Release 1.2 is in progress on main and is not signed off.** Its RTL,
-bench and documents have landed. A preview build of the RTL before 88dfaa5
-was laid out at both levels and run through `make signoff`: the lane
-passed sign-off, and the top failed LVS and routing on one short that the
-ECO's resume session had left, while the four-state reset simulation found
-unknown control outputs at both levels (run record release_1_2_timeline).
-Both are mended on main (2bc380b, 88dfaa5). A trial of main's RTL passed
-sign-off at the lane and reached the top's ECO, where it was stopped. No clean rebuild has run to its end: at 8 threads `make
-signoff` took about nine hours, most of it in the top's four detailed
-routes, which is too long for the time available. The layout figures below
-are still release 1.1's.
+**Release 1.2 is in progress on main and is not signed off.** The last
+finished and signed-off layout is release 1.1 (fcdb658), and it has the
+nine faults below. Its RTL, bench and documents have landed. One `make
+signoff THREADS=14` of 7d418d1 in a fresh clone with an empty build folder
+and an empty HOME (run record release_1_2_rebuild, 14:18 to 17:01) laid out
+both levels from main's RTL. The lane passed sign-off (28 checks) and
+`signoff run --release` (29 checks). The top passed every sign-off check
+but `electrical`, which found one pin over the 320 ps slew limit at SS
+(`place2302/A`, 320.3 ps), and every own check passed, the four-state reset
+simulation on the layout netlists of both levels among them. The ECO passed
+over that pin's driver, a BUFx5, because its upsizing list has no BUFx5;
+2ba5dba mends that. A rerun of the ECO with the mend on a copy of that
+build left another pin over the limit, one that the last round's own repair
+made (`lane_corner_155/A`, 325.0 ps on the flow's timing). The layout
+figures below are still release 1.1's.
 
 Release 1.2 mends nine faults of release 1.1's RTL that misalign or mis-tag client
 data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
@@ -261,25 +265,21 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 
 ### Open
 
-- Release 1.2 is not signed off: the clean rebuild from one `make
-  signoff`, sign-off at both levels on main's RTL, the figures in
-  `runs/signoff.csv`, the hand-off views and the skew allowed between the
-  `axi_clk` and `core_clk` pins (Itzehoe-FGX integration notes, Clocks)
-  are still to come. The record check needs new figures (the workload
-  run's cycles rose from 2,409 to 5,097, the lane's power fell from 36.9 to
-  31.4 mW), which `make signoff SIGNOFF_FLAGS=--record` renews.
-- The release run is too long to finish and be recorded in the time
-  available. At 8 threads
-  the lane took 59 minutes, the top 38 minutes to global route, 100 in its
-  detailed route and about four hours in its three ECO rounds, each of
-  which routes the whole die twice, whatever the number of nets it frees
-  (run record release_1_2_timeline). `make signoff` now runs the RTL
-  benches and the lane's sign-off beside the top's layout, and skips an
-  ECO round that would find nothing to repair, but the preview needed all
-  three rounds. Span repeaters in the first round and a lighter upper grid
-  were tried and not taken. The plan is a release run at 14 threads
-  with the machine to itself; its length at that count has not been
-  measured.
+- Release 1.2 is not signed off. The first clean rebuild (run record
+  release_1_2_rebuild) failed the top's `electrical` check on one pin
+  over the 320 ps slew limit. After the mend of the ECO's upsizing list
+  (2ba5dba), the ECO's last round can still leave a pin over the limit
+  that its own slew repair inserted, with no span step after it; no fix
+  for that has been tried to sign-off. Then a clean rebuild with SIGNOFF
+  PASS at both levels, `signoff run --release` of the top, the figures in
+  `runs/signoff.csv`, `make handoff` of that build, the skew allowed
+  between the `axi_clk` and `core_clk` pins from the signed-off layout
+  (Itzehoe-FGX integration notes, Clocks) and the release record remain.
+- At 14 threads the whole `make signoff` took 2 h 43 min on this machine
+  (run record release_1_2_rebuild), against about nine hours at 8 threads
+  in the earlier runs (run record release_1_2_timeline), where each of the
+  top's detailed routes took 35 to 45 minutes a pass; the cause of that
+  difference was not traced.
 - The preview of release 1.2 (run record release_1_2_timeline, the RTL
   before 88dfaa5): the lane passed sign-off (28 checks, setup +10.6 ps,
   hold +5.5 ps, 31.41 mW); the top passed every check but routing and LVS,
@@ -297,9 +297,6 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   and the twelve directed runs catch none of them; this is reasoning, and
   no bench at the lane's own ports was written for 20 and 103 (run record
   release_1_2_timeline).
-- The four-state reset simulation has run on main's RTL only on synthesis
-  netlists. Its two data cases in `make gatesim-cases` need a layout
-  netlist without unknown outputs and have not passed on one yet.
 - The sign-off's `test=skew_limit` and the group-start runs place the
   latest lane at `DESKEW_DEPTH - 45` entries, one entry inside the tolerance
   of the specification's Skew tolerance section.
@@ -309,9 +306,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   offsets of its sweep (run record directed_cases_rtl_1_1).
 - The top's ECO takes three rounds, each routing again the nets near what
   it changed (run record top_slew_round3). A round's reroute can add
-  capacitance beside a span that it did not change; the third round left
-  none over 320 ps here, but nothing after it checks for that but
-  sign-off.
+  capacitance beside a span that it did not change, and its own slew
+  repair can insert a driver that no later step upsizes. Nothing after the
+  third round checks for either but sign-off, which found one pin over
+  320 ps in release_1_2_rebuild.
 - Global route's estimate is optimistic on long nets: on the route of
   top_m7_corners the AXI read path read +0.3 ps there and -59.8 ps after
   extraction, which the ECO's sizing repaired. Corner repeaters add about
