@@ -163,7 +163,13 @@ $(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/6_1_fill.odb $(SLOW_LIBS) $(FAST_
 # and 41% on unchanged routes: 277.6 to 332.9 ps and 217.2 to 330.5 ps at SS,
 # over the 320 ps limit at sign-off. The third round repairs what the
 # second's extraction shows, and routes only the nets near what it changes.
-TOP_ECO_ROUNDS := 3
+# Its own slew repair can add a driver that no later step upsizes: on a copy
+# of release_1_2_rebuild's build, with 2ba5dba's span list, the third round
+# left lane_corner_155/A at 325.0 ps behind such a BUFx2, and a fourth
+# round on it ended with no slew, capacitance or setup violation and hold
+# +9.6 ps on the flow's timing. The fourth runs only while the third leaves
+# a violation.
+TOP_ECO_ROUNDS := 4
 TOP_ECO_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef reports/6_final.boxes reports/6_final.summary.txt \
   reports/6_final.timing.txt reports/6_final.internal.txt
 

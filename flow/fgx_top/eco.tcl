@@ -1,6 +1,6 @@
 # fgx_top settings of the ECO on the routed database (flow/lib/eco.tcl)
 
-# The stage runs three times (top.mk); the later rounds change no clock, so
+# The stage runs up to four times (top.mk); the later rounds change no clock, so
 # that their hold repair works on the clock arrivals that the first round's
 # extraction gives. In eco_stage, the second round's clock changes left
 # seven PCS endpoints 3.6 ps short of hold at FF. The third round is the

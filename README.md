@@ -268,9 +268,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - Release 1.2 is not signed off. The first clean rebuild (run record
   release_1_2_rebuild) failed the top's `electrical` check on one pin
   over the 320 ps slew limit. After the mend of the ECO's upsizing list
-  (2ba5dba), the ECO's last round can still leave a pin over the limit
-  that its own slew repair inserted, with no span step after it; no fix
-  for that has been tried to sign-off. Then a clean rebuild with SIGNOFF
+  (2ba5dba), the ECO's third round can still leave a pin over the limit
+  behind a driver that its own slew repair inserted; the conditional
+  fourth round cleared it on the flow's timing, and has not been through
+  sign-off. Then a clean rebuild with SIGNOFF
   PASS at both levels, `signoff run --release` of the top, the figures in
   `runs/signoff.csv`, `make handoff` of that build, the skew allowed
   between the `axi_clk` and `core_clk` pins from the signed-off layout
@@ -307,9 +308,11 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 - The top's ECO takes three rounds, each routing again the nets near what
   it changed (run record top_slew_round3). A round's reroute can add
   capacitance beside a span that it did not change, and its own slew
-  repair can insert a driver that no later step upsizes. Nothing after the
-  third round checks for either but sign-off, which found one pin over
-  320 ps in release_1_2_rebuild.
+  repair can insert a driver that no later step upsizes. Sign-off found
+  one pin over 320 ps in release_1_2_rebuild. From this commit a fourth
+  round runs while the third leaves a violation; on a copy of that build
+  with 2ba5dba it ended with none on the flow's timing, and no sign-off
+  has read its result yet.
 - Global route's estimate is optimistic on long nets: on the route of
   top_m7_corners the AXI read path read +0.3 ps there and -59.8 ps after
   extraction, which the ECO's sizing repaired. Corner repeaters add about
