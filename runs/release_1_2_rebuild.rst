@@ -122,8 +122,15 @@ drivers (one more), and the three rounds ended at setup +18.9 ps and hold
 ``lane_corner_155/A`` at 325.0 ps at SS, on the flow's timing. Its driver,
 ``wire15393``, is a BUFx2 that the third round's own slew repair inserted
 169 um from the farthest of its three sinks; no span step runs after that
-repair in the last round. The top's sign-off on that copy had not ended
-when this record was written.
+repair in the last round. The top's sign-off on that copy was stopped,
+since its electrical check had already failed on that pin.
+
+A fourth round, run by hand on that copy with ``ECO_ROUND=4`` (18:30 to
+18:43), upsized 6 span drivers (none still over), added 22 buffers and
+routed 1,216 nets again with no marker. Its summary on the flow's timing:
+setup +18.8 ps, hold +9.6 ps, 0 slew and 0 capacitance violations. From
+ca0402c the flow runs that round while the third leaves a violation. Its
+rail feeds, views and sign-off have not run.
 
 Not done
 --------
@@ -132,5 +139,4 @@ Not done
   ``make handoff`` of a signed-off build, the figures in
   ``runs/signoff.csv``, the clock pin skew figure of the integration notes
   and the release record remain.
-- The ECO's last round can leave a pin over the slew limit that its own
-  repair made; a further span step or round after it has not been tried.
+- The fourth ECO round has been judged on the flow's timing only.
