@@ -402,3 +402,13 @@ diagnosis and what followed.
      - 0
      - 0
      - lane 12,308 cells after synthesis; top 9,003
+   * - release_1_2
+     - both
+     - 9c67c63 (make signoff and --release)
+     - make signoff THREADS=14 from an empty folder in one invocation, 02:12 to 07:35: both levels laid out from their RTL, the top's ECO in four rounds; SIGNOFF PASS at both levels and every own check PASS; the lane's signoff run --release PASS
+     - lane +14.0, top +32.4 (sign-off)
+     - 0
+     - lane +5.5, top +7.5 (sign-off)
+     - 0
+     - 0 (DRC clean at both levels)
+     - lane 2,496 cells; top 2,795 cells, 69,584 lanes
