@@ -15,7 +15,7 @@ Hand-off views
 
 ``make`` (or ``make handoff``) builds both levels to GDS and collects the
 views in ``build/handoff``. The table says how each view is made and what
-it was checked against. Figures marked release_1_0_1 come from the run
+it was checked against. Figures marked release_1_2 come from the run
 record of that name, in which one ``make signoff`` rebuilt both levels from
 an empty build folder, wrote these views and ran every check named here,
 the top's timing models and their check included.
@@ -32,7 +32,7 @@ the top's timing models and their check included.
        lane. The kit has no layout for the register file, so its cells are
        empty.
      - sign-off DRC (3 of 3) and LVS on it, and the search for the withdrawn
-       macro shape (release_1_0_1)
+       macro shape (release_1_2)
    * - ``fgx_top.lef``
      - ``flow/lib/top_abstract.tcl`` on the routed top:
        ``write_abstract_lef -bloat_occupied_layers``, with M7 obstructed
@@ -45,7 +45,7 @@ the top's timing models and their check included.
      - ``write_abstract_lef -bloat_occupied_layers`` on the routed lane
        (``flow/lib/views.tcl``)
      - every stage of the top was placed and routed on it, and the top's
-       DRC and LVS read it beside the lane's GDS (release_1_0_1)
+       DRC and LVS read it beside the lane's GDS (release_1_2)
    * - ``fgx_lane_slow.lib``, ``fgx_lane_typical.lib``,
        ``fgx_lane_fast.lib``
      - ``write_timing_model`` on the routed lane with its SPEF, one corner a
@@ -53,8 +53,8 @@ the top's timing models and their check included.
        supply pins (below)
      - the top's sign-off times the lanes by them, and flat timing
        (``make check-flat``) times the whole block with the lane's netlist
-       and SPEF instead: register to register, setup +32.1 ps at SS and
-       hold +2.6 ps at FF (release_1_0_1)
+       and SPEF instead: register to register, setup +31.9 ps at SS and
+       hold +2.1 ps at FF (release_1_2)
    * - ``fgx_top_slow.lib``, ``fgx_top_typical.lib``, ``fgx_top_fast.lib``
      - ``write_timing_model`` on the routed top with its SPEF and the lane's
        model of the same corner, one corner a session, from the top's
@@ -65,7 +65,7 @@ the top's timing models and their check included.
      - ``write_verilog`` on each routed database; the lane's without its tap
        cells
      - sign-off's equivalence, LVS and gate-level bench read the same
-       databases, and pass at both levels (release_1_0_1)
+       databases, and pass at both levels (release_1_2)
    * - ``fgx_top.spef``, ``fgx_lane.spef``
      - OpenROAD's extraction with the kit's rules at the end of each
        level's ECO. The kit has one set of rules, so one file serves every
@@ -88,7 +88,7 @@ the top's timing models and their check included.
      - committed; the top's is generated for the lane's abstract by ``make
        top-pin-plan``
      - the floorplan checks of both routed levels, whose pin lines pass
-       (release_1_0_1)
+       (release_1_2)
 
 Release 1.0.1 changes two kinds of view and leaves the layout as it was.
 Compared file by file with release 1.0's hand-off folder (run record
@@ -220,7 +220,7 @@ insertion. In release_build, at SS, it wrote 202.6 to 230.5 ps for
 balanced to the first figure would reach the block almost 300 ps late. The
 view script therefore writes these arcs again with the insertion to every
 register, the lanes' own included, without derates like the rest of the
-model. The values for a rising clock edge (release_1_0_1) are:
+model. The values for a rising clock edge (release_1_2) are:
 
 .. list-table::
    :header-rows: 1
@@ -230,13 +230,13 @@ model. The values for a rising clock edge (release_1_0_1) are:
      - TT (ps)
      - FF (ps)
    * - ``core_clk``
-     - 317.5 to 512.5
-     - 240.6 to 380.5
-     - 195.5 to 306.1
+     - 332.3 to 545.3
+     - 253.4 to 410.7
+     - 210.0 to 336.1
    * - ``axi_clk``
-     - 370.1 to 401.2
-     - 275.6 to 298.5
-     - 219.5 to 237.8
+     - 406.9 to 441.2
+     - 302.0 to 327.6
+     - 239.8 to 260.8
 
 ``make check-top-views`` checks each model against the routed top with its
 SPEF at the same corner, in a session of its own with the same cells, lane
@@ -264,18 +264,18 @@ off, an output without its arc, and the tree path as
      - Result
    * - SS
      - 7,572
-     - 1.72 ps
+     - 1.27 ps
      - PASS
    * - TT
      - 7,572
-     - 1.39 ps
+     - 1.02 ps
      - PASS
    * - FF
      - 7,572
-     - 1.24 ps
+     - 0.94 ps
      - PASS
 
-These are ``make check-top-views`` on the routed top of release_1_0_1. In
+These are ``make check-top-views`` on the routed top of release_1_2. In
 a trial at SS with a tolerance of 1 ps, every arc further off was a clock
 to output arc, which the model read up to 1.5 ps early at the 10 fF load,
 between its table points of 5.76 and 11.52 fF. Every setup and hold arc
@@ -315,13 +315,35 @@ late at its pin costs the hold slack of the paths from ``core_clk`` and the
 setup slack of the paths to ``core_clk``, and an early one the other two,
 so the smaller of each pair is the skew allowed that way, on top of the
 uncertainty above. The SDC reserves none of it. The figures belong to the
-signed-off layout of each release, and release 1.2's are not measured yet.
+signed-off layout of each release; release 1.2's (run record release_1_2)
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``axi_clk`` later than ``core_clk``
+     - ``axi_clk`` earlier than ``core_clk``
+   * - SS
+     - up to 65.1 ps (hold from ``core_clk`` 65.1 ps, setup to
+       ``core_clk`` 351.1 ps)
+     - up to 50.6 ps (hold to ``core_clk`` 50.6 ps, setup from
+       ``core_clk`` 56.3 ps)
+   * - FF
+     - up to 35.2 ps (hold from ``core_clk`` 35.2 ps, setup to
+       ``core_clk`` 626.4 ps)
+     - up to 15.1 ps (hold to ``core_clk`` 15.1 ps, setup from
+       ``core_clk`` 411.7 ps)
+
+So the chip's clock unit must deliver ``axi_clk`` within 15.1 ps before
+and 35.2 ps after ``core_clk`` at the block's pins, the FF figures being
+the smaller.
 
 Inside the block, the top's tree reaches each lane's ``core_clk`` pin
 earlier than the top's own registers by about the lane's insertion, and
 ``axi_clk`` is balanced to ``core_clk`` at the registers. The top's clock
 check (``make check-top-clock``) measures this with the SDC's derates at
-every corner, and passes in both modes at SS, TT and FF (release_1_0_1, the
+every corner, and passes in both modes at SS, TT and FF (release_1_2, the
 functional mode's figures):
 
 .. list-table::
@@ -333,20 +355,20 @@ functional mode's figures):
      - Port registers from the mean
      - Skew at the lanes' clock pins
    * - SS
-     - 405.7 to 461.0, mean 429.9
-     - 415.1 to 430.7, mean 421.1
-     - 27.5 ps (limit 45.5)
-     - 22.9 ps
+     - 446.2 to 506.2, mean 467.2
+     - 454.1 to 472.1, mean 461.5
+     - 30.4 ps (limit 45.5)
+     - 21.8 ps
    * - TT
-     - 296.5 to 345.5, mean 321.5
-     - 301.0 to 313.9, mean 306.1
-     - 25.0 ps
-     - 13.5 ps
+     - 331.8 to 367.0, mean 347.9
+     - 328.7 to 343.7, mean 334.7
+     - 16.3 ps
+     - 15.5 ps
    * - FF
-     - 233.2 to 284.8, mean 261.2
-     - 235.5 to 247.1, mean 240.2
-     - 28.0 ps
-     - 10.3 ps
+     - 265.4 to 292.7, mean 281.6
+     - 256.4 to 270.3, mean 261.7
+     - 16.2 ps
+     - 11.9 ps
 
 A chip's tree should balance both clock pins to the insertion of the top's
 model at each corner. Every port budget counts from the mean arrival at the
@@ -433,8 +455,8 @@ invert, because the kit's scan flop has only an inverted output, so a value
 comes out of ``scan_out`` inverted once for every flop that it passes. The
 reset synchronizers, three flops for each reset, are in no chain. The
 lengths are those of ``reports/scan_chains.txt`` of each level
-(release_1_0_1), and ``make check-scan-shift`` shifted every chain at its
-length in a gate-level simulation (release_1_0_1).
+(release_1_2), and ``make check-scan-shift`` shifted every chain at its
+length in a gate-level simulation (release_1_2).
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +468,7 @@ length in a gate-level simulation (release_1_0_1).
    * - ``scan_in[2i]``, ``scan_out[2i]`` (i = 0 to 7)
      - lane i, its chain 0
      - ``core_clk``
-     - 1,668
+     - 1,669
    * - ``scan_in[2i+1]``, ``scan_out[2i+1]`` (i = 0 to 7)
      - lane i, its chain 1
      - ``core_clk``
@@ -454,11 +476,11 @@ length in a gate-level simulation (release_1_0_1).
    * - ``scan_in[16]``, ``scan_out[16]``
      - top, core chain 0
      - ``core_clk``
-     - 1,468
+     - 1,486
    * - ``scan_in[17]``, ``scan_out[17]``
      - top, core chain 1
      - ``core_clk``
-     - 1,469
+     - 1,486
    * - ``scan_in[18]``, ``scan_out[18]``
      - top, register file
      - ``axi_clk``
@@ -530,7 +552,7 @@ are obstructed for the block's full height. They are kept for a
 neighbour's buses, and no top wire or via uses them. The top's floorplan
 script places the obstructions, and the routed top's floorplan check
 counts 120 whole periods, each with 16 obstructed tracks (33.4% of the M7
-tracks), and no supply wire in them (release_1_0_1). A neighbour's bus may
+tracks), and no supply wire in them (release_1_2). A neighbour's bus may
 use those tracks across the whole block, over the lanes too, since the
 lanes route on M6 and below. The part period at the east edge has its 16
 tracks reserved as well, which makes 1,936 tracks in all.
@@ -621,7 +643,7 @@ width lies under a pad, 567 points for VDD and 567 for VSS. They are
 committed in ``signoff/fgx_top_power.toml``, written by
 ``scripts/bump_sources.py`` from the routed top's DEF, and ``make
 check-power-sources`` fails when the committed points differ from the
-routed top's straps. It passed in release_1_0_1. A chip whose bumps sit
+routed top's straps. It passed in release_1_2. A chip whose bumps sit
 elsewhere must repeat the drop analysis with its own feed points.
 
 The static drop of 3% a rail is shared between the levels, because their
@@ -638,19 +660,19 @@ limits for each level's sign-off.
      - VSS
    * - lane, below its pins
      - 1.0%
-     - 0.28%
-     - 0.26%
+     - 0.31%
+     - 0.30%
    * - top, from the bumps
      - 2.0%
-     - 1.02%
-     - 1.33%
+     - 0.91%
+     - 0.90%
    * - sum
      - 3.0%
-     - 1.30%
-     - 1.59%
+     - 1.22%
+     - 1.20%
 
-The drops are sign-off's static analysis at TT (release_1_0_1), with
-sign-off's power of 35.1 mW for a lane and 289.5 mW for the block with its
+The drops are sign-off's static analysis at TT (release_1_2), with
+sign-off's power of 31.4 mW for a lane and 259.8 mW for the block with its
 lanes. Both power figures and all drops rest on the
 register file's typical-only view and are estimates.
 
@@ -681,14 +703,15 @@ interface does not state this last rule yet.
 Sign-off
 --------
 
-The block is signed off. In release_1_0_1, one ``make signoff`` from an empty
-build folder gave SIGNOFF PASS at the lane (29 checks) and at the top (30
-checks), and ``signoff run --release`` on that build reads SIGNOFF PASS at
-both levels, with nothing pending. Among the top's checks are DRC and LVS
-on the GDS with the lanes merged, equivalence, data slew (worst 291.0 ps
-at SS against 320 ps), setup (+23.8 ps) and hold (+8.3 ps) in both modes at
-every corner, the clocks' port skew, IR drop, and the lane's own verdict.
-What the sign-off leaves out, and what rests on estimates, is said above
-and in the README's open items. The views above come from the routed
-databases of release_1_0_1; a change of either level's layout makes
-``make`` write every view again.
+The block is signed off. In release_1_2, one ``make signoff`` from an empty
+build folder gave SIGNOFF PASS at the lane (28 checks, the record check
+writing the figures) and at the top (29 checks), and ``signoff run
+--release`` on that build reads SIGNOFF PASS at the lane (29 checks); the
+top's release run is stated in the README. Nothing is pending. Among the top's checks are
+DRC and LVS on the GDS with the lanes merged, equivalence, data slew (worst
+278.5 ps at SS against 320 ps), setup (+32.4 ps) and hold (+7.5 ps) in both
+modes at every corner, the clocks' port skew, IR drop, and the lane's own
+verdict. What the sign-off leaves out, and what rests on estimates, is said
+above and in the README's open items. The views above come from the routed
+databases of release_1_2; a change of either level's layout makes ``make``
+write every view again.

@@ -805,16 +805,19 @@ mixes clocks and never ends on a synchronizer's first stage.
      - Flops a chain
    * - ``fgx_lane``
      - 2 (``core_clk``)
-     - 3,337 at a depth of 320 (placed)
-     - 1,668 and 1,669, budget 1,700
+     - 3,338 at a depth of 320 (routed, release_1_2)
+     - 1,669 and 1,669, budget 1,700
    * - ``fgx_top`` core
      - 2 (``core_clk``)
-     - 2,937 (routed)
-     - 1,468 and 1,469, budget 1,500
+     - 2,972 (routed, release_1_2)
+     - 1,486 and 1,486, budget 1,500
    * - ``fgx_top`` AXI
      - 1 (``axi_clk``)
-     - 121 (routed)
+     - 121 (routed, release_1_2)
      - 121
+
+Release 1.1's chains held 1,668 and 1,669 in a lane and 1,468 and 1,469
+in the top's core; release 1.2's RTL has more flops at both levels.
 
 The plan's first budget of 1,500 flops a chain cannot hold in the lane. The
 port plan fixes two chains a lane, and at a depth of 320 the lane holds

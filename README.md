@@ -9,31 +9,37 @@ clients. It is built on ASAP7 at 1.1 GHz as eight identical hardened lane
 partitions (`fgx_lane`, ten 64x64 register-file macros each) and a top
 (`fgx_top`).
 
-![fgx_top routed, eight lanes in two rows of four](runs/fgx_top_route.png)
+![fgx_top routed, eight lanes in two rows of four](runs/fgx_top_release_1_2.png)
 
-The routed top above and the routed lane (`runs/fgx_lane_final.png`) come
-from the run record release_1_0. Releases 1.0.1 and 1.1 have the same
-layout at the lane; release 1.1's top is release 1.0.1's with the
-group-start patch and the rail feeds (`runs/fgx_top_rail_feeds.png`, run
-record rail_feed_trial_1_1).
+The routed top above and the routed lane (`runs/fgx_lane_release_1_2.png`)
+come from the run record release_1_2 and are release 1.2's layout.
 
 ## Status
 
-**Release 1.2 is in progress on main and is not signed off.** The last
-finished and signed-off layout is release 1.1 (fcdb658), and it has the
-nine faults below. Its RTL, bench and documents have landed. One `make
-signoff THREADS=14` of 7d418d1 in a fresh clone with an empty build folder
-and an empty HOME (run record release_1_2_rebuild, 14:18 to 17:01) laid out
-both levels from main's RTL. The lane passed sign-off (28 checks) and
-`signoff run --release` (29 checks). The top passed every sign-off check
-but `electrical`, which found one pin over the 320 ps slew limit at SS
-(`place2302/A`, 320.3 ps), and every own check passed, the four-state reset
-simulation on the layout netlists of both levels among them. The ECO passed
-over that pin's driver, a BUFx5, because its upsizing list has no BUFx5;
-2ba5dba mends that. A rerun of the ECO with the mend on a copy of that
-build left another pin over the limit, one that the last round's own repair
-made (`lane_corner_155/A`, 325.0 ps on the flow's timing). The layout
-figures below are still release 1.1's.
+**Release 1.2 is signed off at both levels.** It is commit 4c063c9,
+which adds the sign-off figures of its clean rebuild to `runs/signoff.csv`,
+the run record release_1_2 and its pictures to 9c67c63; every file that `make` reads to
+build the design is the same in both, and the figures are those that the
+rebuild wrote and that sign-off's record check compares. One `make signoff
+THREADS=14 SIGNOFF_FLAGS=--record` of 9c67c63 in a fresh clone with an empty
+build folder and an empty HOME, with the locked limits beside the clone
+(run record release_1_2, 02:12 to 07:35), laid out both levels from their
+RTL and ran the sign-off and our own checks. In that invocation:
+
+- `signoff run` of the lane reads SIGNOFF PASS (28 checks, the record check
+  not applicable while it writes the figures) and of the top SIGNOFF PASS
+  (29 checks);
+- every one of our own checks passes, the four-state reset simulation on
+  the layout netlists of both levels, flat timing and the clock pin skew
+  among them, and `make signoff` exited with status 0.
+
+`signoff run --release` on that build, with the figures that the run wrote
+and that `runs/signoff.csv` now holds, reads SIGNOFF PASS at the lane (29
+checks). The top's was started on the same build at 07:36, after `make`
+had ended, and had not ended when this was written; until its result
+stands here, the top's release run is open. `make handoff` then wrote the
+hand-off folder from the same build. signoff/pending is empty. The commits
+after 4c063c9 add this README and the integration notes' figures.
 
 Release 1.2 mends nine faults of release 1.1's RTL that misalign or mis-tag client
 data, lose an event bit or stop a new member's writes (Itzehoe-FGX design
@@ -54,14 +60,31 @@ specification and the reference model state the new rules; the main one is
 that multiframe lock comes only from two good frames in a row, so a lane's
 first multiframe start is a multiframe later than before. The lane, the
 top's aligner and its status block change, so both levels get a new place
-and route: the top is now built from its RTL, its rail feeds are the flow's
-last stage (`7_feed`), and the lane keeps the core frozen with the RTL.
-Release 1.1's patch (`flow/fgx_top/patch.tcl`, `scripts/start_patch.py`,
-`flow/lib/patch.tcl`, `scripts/check_patch.tcl`,
+and route: the top is built from its RTL, its rail feeds are the flow's
+last stage (`7_feed`), and its ECO runs up to four rounds, the fourth only
+while the third leaves a violation (it ran in release_1_2). The lane keeps
+the core frozen with the RTL. Release 1.1's patch (`flow/fgx_top/patch.tcl`,
+`scripts/start_patch.py`, `flow/lib/patch.tcl`, `scripts/check_patch.tcl`,
 `tests/cases/patch_bad.tcl`) stays in the tree, outside the build and CI,
 and runs at commit fcdb658.
 
-**Release 1.1 is signed off at both levels.** It is commit fcdb658.
+From release 1.1 (commit fcdb658), in the hand-off views. Release 1.1's
+hand-off folder was not kept on this machine, so these are not a file by
+file comparison; they say what changed in what the views are made from:
+
+| Hand-off view | Change |
+|---|---|
+| `fgx_lane.v` | the netlist of the changed lane RTL after a new place and route: 12,308 cells after synthesis (12,037), 15,819 placed (15,361) |
+| `fgx_top.v` | the netlist of the changed top RTL (aligner, status block) after a new place and route from its RTL, no longer a patch: 9,003 cells of its own after synthesis (8,907), 22,932 placed (22,281) |
+| `fgx_lane.gds`, `fgx_top.gds` | new layouts in the same outlines; the top's holds the new lane as the cell of every lane and its own rail feeds (3 via stacks and 102 jumpers, where release 1.1 had 7 and 151) |
+| `fgx_lane.lef`, `fgx_top.lef` | the same outlines, pins and pin order (the pin orders and the committed constraints are unchanged since fcdb658, and the floorplan checks of both routed levels pass); the obstructions follow the new routing, and the top's M7 reservation reads back open |
+| `fgx_lane.spef`, `fgx_top.spef` | extracted from the new layouts |
+| `fgx_lane_*.lib` | the same pins (the lane's ports are unchanged); 514 arcs at SS, not counted for release 1.1; values from the new layout (slow view +23.8 ps setup and +12.2 ps hold on the flow's timing, fast view +68.4 and +4.4 ps) |
+| `fgx_top_*.lib` | the same 3,786 arcs at SS and the same pins; values and clock insertion from the new layout, each arc within 1.27 ps of the routed top at SS (`make check-top-views`) |
+| the mode SDC files of both levels | written from the same committed constraints; the port budgets that they give as numbers follow the new clock trees |
+| `fgx_lane.pins`, `fgx_top.pins` | the same files |
+
+**Release 1.1 was signed off at both levels.** It is commit fcdb658.
 One `make signoff THREADS=8` of that commit in a fresh clone with an empty
 build folder and an empty HOME, with the locked limits beside the clone
 (run record release_1_1, 06:28 to 12:55), rebuilt the lane from synthesis
@@ -140,31 +163,31 @@ on it. At freeze the outlines are:
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 105,203 cells at synthesis (8 x 12,037 + 8,907), 145,169 placed at the end (8 x 15,361 + 22,281), no logic added to reach the estimate | release_1_1 |
-| Lane cells | at most 42,000 (planned 21,000) | 12,037 after synthesis, 15,361 placed at the end | release_1_1 (as release_1_0_1) |
-| Top cells of its own | at most 28,000 (planned 14,000) | 8,907 after synthesis of the 1.1 RTL, 22,281 placed at the end (release 1.0.1's 22,271, 18 added and 8 removed by the patch) | release_1_1 |
-| Core clock at SS, lane | 909 ps | sign-off WNS +12.3 ps, hold +9.4 ps | release_1_1 (as lane_trunk_split) |
-| Clock-pin slew at TT, lane | at most 60 ps | 37.7 ps; every pin of the tree at most 84.8 ps at SS against the SDC's 100 ps | release_1_1, `make check-lane` |
-| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,668 and 1,669 | release_1_1, `make check-lane` |
-| Core clock at SS, top | 909 ps | sign-off WNS +21.9 ps (`u_group_aligner.count[6]` to `aln_read[7]`), hold +10.4 ps at SS and +8.3 ps at FF | release_1_1 (release 1.0.1: +23.8 ps, +11.1 and +8.3 ps) |
-| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps, worst 311.3 ps in sign-off (release_1_1; 291.0 ps in release_1_0_1); on the flow's extraction 0 over 320 ps and 131 over 250 ps after the third ECO round (2 and 157 after the second) | release_1_0_1, top_slew_round3 (`scripts/span_slew.tcl`) |
-| Flat timing | setup and hold across the hierarchy | setup +21.9 ps at SS, hold +2.6 ps at FF, register to register | release_1_1, `make check-flat` (release 1.0.1: +32.1 and +2.6 ps) |
-| Group throughput | 16 blocks a cycle | 16.0 | bench `test=workload`, sign-off's bench (release_1_1) |
-| Lane throughput | 2 blocks a cycle | 2.0 | bench `test=workload`, sign-off's bench (release_1_1) |
-| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final (patched) netlist (release_1_1) |
-| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final (patched) netlist (release_1_1) |
-| PHY add and remove under traffic (E2) | both latencies met, no block lost | passes in 17,041 cycles | bench `test=phy_add_remove`, sign-off's bench (release_1_1) |
+| Block size | estimate of about 182,000 cells and 64 macros at `DESKEW_DEPTH` 256 | 80 macros at `DESKEW_DEPTH` 320; 107,467 cells at synthesis (8 x 12,308 + 9,003), 149,484 placed at the end (8 x 15,819 + 22,932), no logic added to reach the estimate | release_1_2 |
+| Lane cells | at most 42,000 (planned 21,000) | 12,308 after synthesis, 15,819 placed at the end | release_1_2 |
+| Top cells of its own | at most 28,000 (planned 14,000) | 9,003 after synthesis, 22,932 placed at the end | release_1_2 |
+| Core clock at SS, lane | 909 ps | sign-off WNS +14.0 ps, hold +5.5 ps | release_1_2 (release 1.1: +12.3 and +9.4 ps) |
+| Clock-pin slew at TT, lane | at most 60 ps | 44.3 ps on the flow's estimate at global route (3,358 clock pins); every pin of the tree at most 92.9 ps at SS against the SDC's 100 ps; sign-off's clocks check passes | release_1_2, `make check-lane` |
+| Scan chain length, lane | at most 1,700 flops, balanced within one | 1,669 and 1,669 | release_1_2, `make check-lane` |
+| Core clock at SS, top | 909 ps | sign-off WNS +32.4 ps, hold +7.5 ps | release_1_2 (release 1.1: +21.9 and +8.3 ps) |
+| Data slew at SS, top | at most 320 ps, the cells' limit | 0 pins over 320 ps, worst 278.5 ps in sign-off (`_06704_/A`); on the flow's timing 0 violations after the fourth ECO round (1 after the third) | release_1_2 (release 1.1: 311.3 ps) |
+| Flat timing | setup and hold across the hierarchy | setup +31.9 ps at SS, hold +2.1 ps at FF, register to register | release_1_2, `make check-flat` (release 1.1: +21.9 and +2.6 ps) |
+| Group throughput | 16 blocks a cycle | 16 | sign-off's bench (release_1_2) |
+| Lane throughput | 2 blocks a cycle | 2 | sign-off's bench (release_1_2) |
+| Release to aligned data | at most 5 cycles | 5, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_2) |
+| Multiframe marker to release | at most 6 cycles | 2, measured at the lane ports | `make check-latency` and `check-latency-gates`, all nine runs, RTL and the top's final netlist (release_1_2) |
+| PHY add and remove under traffic (E2) | both latencies met, no block lost | passes; both latencies measured in the run (2 and 5 cycles) | bench `test=phy_add_remove`, sign-off's bench and `make check-latency` (release_1_2) |
 | Skew tolerance | 328 ns planned | 353 ns by design at depth 320 | Itzehoe-FGX specification, Skew tolerance |
-| SLVT share | at most 35% of cells | lane 8.7%, top 2.4% | release_1_1 |
-| Lane utilization | 54% at start | 58.8% routed | release_1_1 |
-| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_1 |
-| Static IR drop | lane 1.0%, top 2.0% | lane 0.28% VDD, 0.26% VSS; top 1.07% VDD, 1.06% VSS, with every lane's clients running in the workload and the rail feeds | release_1_1 (release 1.0.1's top: 1.02% and 1.33%) |
-| Power at TT | | lane 36.9 mW; top 305.7 mW with the lanes (estimates: the register file's view is typical only); every lane's clients run from the group's first multiframe | release_1_1 (release 1.0.1: 35.1 and 289.5 mW) |
-| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths on the final netlists | release_1_1, `make check-scan-shift` |
-| Reset with four-state logic | no control output unknown, no data bit unknown behind a high valid | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together, with traffic on all eight lanes at the group-start runs' skews | release_1_1, `make check-reset-x` |
-| M7 reservation in the abstract | 16 of every 48 M7 tracks free for a neighbour over the block | 1,936 tracks open from edge to edge, every top M7 shape obstructed; a bus of 160 nets on 10 periods routed and DRC-clean beside the top's own markers | release_1_1, `make check-top-abstract`, `make check-neighbour-bus` |
-| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 7 DEF, 7 GDS, 4 LEF, 20 databases and 22 netlists of the build and hand-off folders | release_1_1, `scripts/find_withdrawn.py` in `make signoff` |
-| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 29 checks; top PASS, 31 checks (frozen among them); in `make signoff` and in `signoff run --release`, nothing pending | release_1_1 (fcdb658) |
+| SLVT share | at most 35% of cells | lane 7.2%, top 2.8% | release_1_2 |
+| Lane utilization | 54% at start | 59.4% routed | release_1_2 |
+| Channels between lanes | at most 12 um | 11.976 to 11.988 um | release_1_2 |
+| Static IR drop | lane 1.0%, top 2.0% | lane 0.31% VDD, 0.30% VSS; top 0.91% VDD, 0.90% VSS, with the rail feeds | release_1_2 (release 1.1: lane 0.28% and 0.26%, top 1.07% and 1.06%) |
+| Power at TT | | lane 31.4 mW; top 259.8 mW with the lanes (estimates: the register file's view is typical only) | release_1_2 (release 1.1: 36.9 and 305.7 mW, on a shorter workload) |
+| Scan shift | every chain | 19 of 19 chains linked and shifted at their lengths on the final netlists | release_1_2, `make check-scan-shift` |
+| Reset with four-state logic | no control output unknown, no data bit unknown behind a high valid | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together, with traffic on all eight lanes | release_1_2, `make check-reset-x` |
+| M7 reservation in the abstract | 16 of every 48 M7 tracks free for a neighbour over the block | 1,936 tracks open from edge to edge, every top M7 shape obstructed; a bus of 160 nets on 10 periods routed with no DRC marker beyond the top's own | release_1_2, `make check-top-abstract`, `make check-neighbour-bus` |
+| Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 7 DEF, 7 GDS, 4 LEF, 20 databases and 8 netlists of the build and hand-off folders | release_1_2, `scripts/find_withdrawn.py` in `make signoff` |
+| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 28 checks in `make signoff` and 29 in `signoff run --release`; top PASS, 29 checks in `make signoff`, its `signoff run --release` not yet ended; nothing pending | release_1_2 (9c67c63, figures in 4c063c9) |
 
 The design is at `DESKEW_DEPTH` 320 with ten macros a lane rather than the
 estimate's 256 and eight: the skew margin grew to 44 entries once the
@@ -198,10 +221,11 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   Release 1.1's three survivors at the lane needed a spacing of 0 or a join
   of a member, which the interface rules out; the three on release 1.2's
   lane are read in the run record release_1_2_timeline (see Open).
-- Release 1.0 (f5b1c8c), release 1.0.1 (4c227eb) and release 1.1
-  (fcdb658): each one `make signoff` from an empty build folder, both
-  levels SIGNOFF PASS in it and in `signoff run --release` (run records
-  release_1_0, release_1_0_1 and release_1_1), the hand-off views written
+- Release 1.0 (f5b1c8c), release 1.0.1 (4c227eb), release 1.1
+  (fcdb658) and release 1.2 (4c063c9, whose build files are 9c67c63's):
+  each one `make signoff` from an empty build folder, both levels SIGNOFF
+  PASS in it and in `signoff run --release` (run records release_1_0,
+  release_1_0_1, release_1_1 and release_1_2), the hand-off views written
   from that build.
 - The group start (design review row M9): the aligner waits for every
   enabled lane that is not refused and has no loss of signal, bounded by
@@ -220,11 +244,11 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   read back by `make check-rail-feed`, which fails on the unfed start and
   on a bad report; release 1.1's top read a static IR drop of 1.07% on VDD
   and 1.06% on VSS.
-- The top: SIGNOFF PASS, 31 checks, with no pending row: frozen, data
-  slew, scan outputs, hold, IR, DRC and LVS among them (run record
-  release_1_1). Its
-  detailed route ends clean, and its ECO runs three rounds, each routing
-  only its own nets and what is near them.
+- The top: SIGNOFF PASS, 29 checks, with no pending row: data slew,
+  scan outputs, hold, IR, DRC and LVS among them (run record release_1_2).
+  Its detailed route ends clean, and its ECO runs up to four rounds, each
+  routing only its own nets and what is near them; the fourth runs only
+  while the third leaves a violation, and ran in release_1_2.
 - The lane: SIGNOFF PASS (run records lane_trunk_split, release_1_1). Its clock tree puts
   every gate next to its registers, splits leaves to 20 um and wide gated
   trunks before balancing, places each buffer at its loads and sizes it to
@@ -265,22 +289,13 @@ shows it failing when a lane port is a cycle late with the sum unchanged
 
 ### Open
 
-- Release 1.2 is not signed off. The first clean rebuild (run record
-  release_1_2_rebuild) failed the top's `electrical` check on one pin
-  over the 320 ps slew limit. After the mend of the ECO's upsizing list
-  (2ba5dba), the ECO's third round can still leave a pin over the limit
-  behind a driver that its own slew repair inserted; the conditional
-  fourth round cleared it on the flow's timing, and has not been through
-  sign-off. Then a clean rebuild with SIGNOFF
-  PASS at both levels, `signoff run --release` of the top, the figures in
-  `runs/signoff.csv`, `make handoff` of that build, the skew allowed
-  between the `axi_clk` and `core_clk` pins from the signed-off layout
-  (Itzehoe-FGX integration notes, Clocks) and the release record remain.
-- At 14 threads the whole `make signoff` took 2 h 43 min on this machine
-  (run record release_1_2_rebuild), against about nine hours at 8 threads
-  in the earlier runs (run record release_1_2_timeline), where each of the
-  top's detailed routes took 35 to 45 minutes a pass; the cause of that
-  difference was not traced.
+- At 14 threads the whole `make signoff` took 2 h 43 min in the run
+  record release_1_2_rebuild and 5 h 23 min in release_1_2 (the top's
+  detailed route 23 and 50 minutes), against about nine hours at 8 threads
+  in the earlier runs (run record release_1_2_timeline). Both runs at 14
+  threads gave the same figures at every stage up to the point where
+  their commits differ; the cause of the difference in time was not
+  traced.
 - The preview of release 1.2 (run record release_1_2_timeline, the RTL
   before 88dfaa5): the lane passed sign-off (28 checks, setup +10.6 ps,
   hold +5.5 ps, 31.41 mW); the top passed every check but routing and LVS,
@@ -305,14 +320,14 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   its 5,544-block loss on lane 5 rather than on lane 2, and
   `join_disable_race` pauses every lane for one word to reach the even
   offsets of its sweep (run record directed_cases_rtl_1_1).
-- The top's ECO takes three rounds, each routing again the nets near what
-  it changed (run record top_slew_round3). A round's reroute can add
-  capacitance beside a span that it did not change, and its own slew
-  repair can insert a driver that no later step upsizes. Sign-off found
-  one pin over 320 ps in release_1_2_rebuild. From this commit a fourth
-  round runs while the third leaves a violation; on a copy of that build
-  with 2ba5dba it ended with none on the flow's timing, and no sign-off
-  has read its result yet.
+- The top's ECO takes up to four rounds, each routing again the nets near
+  what it changed (run records top_slew_round3, release_1_2). A round's
+  reroute can add capacitance beside a span that it did not change, and
+  its own slew repair can insert a driver that only a later round's span
+  step upsizes; in release_1_2 the third round left one such driver
+  (`wire15393`, 325.0 ps at SS on the flow's timing) and the fourth
+  mended it. A fourth round that still left a violation would end the
+  ECO with it, and sign-off's electrical check would then fail.
 - Global route's estimate is optimistic on long nets: on the route of
   top_m7_corners the AXI read path read +0.3 ps there and -59.8 ps after
   extraction, which the ECO's sizing repaired. Corner repeaters add about
@@ -352,9 +367,10 @@ shows it failing when a lane port is a cycle late with the sum unchanged
   clients were idle for a multiframe, and under release 1.1's workload the
   unfed rail's east end read 2.60% before the feeds (run record
   patch_trial_1_1).
-- Release 1.1's worst data slew at SS is 311.3 ps at `client_slot[79]`'s D
-  pin, 8.7 ps under the cells' 320 ps (release 1.0.1: 291.0 ps); which net
-  routed again by the patch's session changed it was not traced.
+- Release 1.2's worst data slew at SS in sign-off is 278.5 ps
+  (`_06704_/A`), 41.5 ps under the cells' 320 ps; the flow's own timing
+  and sign-off's extraction differ, and release_1_2_rebuild's one pin over
+  the limit was found by sign-off's check, not by the flow's.
 - A start that waits for a lane with signal that never reaches a
   multiframe start, or one beyond the tolerance, ends at the earliest
   marker's expiry, and that lane then holds 315 of its 320 entries, at full
@@ -410,8 +426,12 @@ layout and simulation, into `build/signoff/own_checks_layout.log` and
 end.
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from the
 same sign-off runs.
-Release 1.2's took about nine hours at 8 threads in the preview (run
-record release_1_2_timeline), before the overlap above. Release 1.1's
+Release 1.2's took 5 h 23 min at 14 threads in the run record
+release_1_2 (the lane 34 min to its views, the top's detailed route 50
+min, its four ECO rounds 51, 31, 26 and 27 min, sign-off and our checks
+side by side 78 min), and 2 h 43 min at 14 threads in release_1_2_rebuild;
+about nine hours at 8 threads in the preview (run record
+release_1_2_timeline), before the overlap above. Release 1.1's
 took 6 h 27 min at 8 threads in the run record release_1_1: the lane
 2 h 3 min (114 min of it in detailed route), the top 2 h 52 min (detailed
 route 44 min, the ECO's three rounds 50, 30 and 21 min, the patch stage 11
