@@ -706,8 +706,8 @@ Sign-off
 The block is signed off. In release_1_2, one ``make signoff`` from an empty
 build folder gave SIGNOFF PASS at the lane (28 checks, the record check
 writing the figures) and at the top (29 checks), and ``signoff run
---release`` on that build reads SIGNOFF PASS at the lane (29 checks); the
-top's release run is stated in the README. Nothing is pending. Among the top's checks are
+--release`` on that build reads SIGNOFF PASS at the lane (29 checks) and at
+the top (30 checks), with nothing pending. Among the top's checks are
 DRC and LVS on the GDS with the lanes merged, equivalence, data slew (worst
 278.5 ps at SS against 320 ps), setup (+32.4 ps) and hold (+7.5 ps) in both
 modes at every corner, the clocks' port skew, IR drop, and the lane's own

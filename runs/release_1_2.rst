@@ -131,9 +131,15 @@ written::
 
    SIGNOFF PASS fgx_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``signoff run signoff/fgx_top.toml --release -j 14`` on the same build was
-started at 07:36, after ``make`` had ended; its result is in the README
-and in the commit that follows this record.
+``signoff run signoff/fgx_top.toml --release -j 14`` on the same build,
+07:36 to about 08:08, after ``make`` had ended, compared with the figures
+that the top's run had written::
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS fgx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` in the clone then found every view up to date and wrote
+the hand-off folder again from the same build.
 
 Own checks
 ----------

@@ -35,9 +35,8 @@ RTL and ran the sign-off and our own checks. In that invocation:
 
 `signoff run --release` on that build, with the figures that the run wrote
 and that `runs/signoff.csv` now holds, reads SIGNOFF PASS at the lane (29
-checks). The top's was started on the same build at 07:36, after `make`
-had ended, and had not ended when this was written; until its result
-stands here, the top's release run is open. `make handoff` then wrote the
+checks) and at the top (30 checks, the record check comparing 20 figures),
+the top's run started at 07:36, after `make` had ended. `make handoff` then wrote the
 hand-off folder from the same build. signoff/pending is empty. The commits
 after 4c063c9 add this README and the integration notes' figures.
 
@@ -187,7 +186,7 @@ on it. At freeze the outlines are:
 | Reset with four-state logic | no control output unknown, no data bit unknown behind a high valid | passes at both levels on the final netlists: power-up, each reset alone in traffic, both together, with traffic on all eight lanes | release_1_2, `make check-reset-x` |
 | M7 reservation in the abstract | 16 of every 48 M7 tracks free for a neighbour over the block | 1,936 tracks open from edge to edge, every top M7 shape obstructed; a bus of 160 nets on 10 periods routed with no DRC marker beyond the top's own | release_1_2, `make check-top-abstract`, `make check-neighbour-bus` |
 | Withdrawn macro shape (E3) | none in any netlist, LEF or GDS | none in 7 DEF, 7 GDS, 4 LEF, 20 databases and 8 netlists of the build and hand-off folders | release_1_2, `scripts/find_withdrawn.py` in `make signoff` |
-| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 28 checks in `make signoff` and 29 in `signoff run --release`; top PASS, 29 checks in `make signoff`, its `signoff run --release` not yet ended; nothing pending | release_1_2 (9c67c63, figures in 4c063c9) |
+| Sign-off (E1) | SIGNOFF PASS at both levels | lane PASS, 28 checks in `make signoff` and 29 in `signoff run --release`; top PASS, 29 checks in `make signoff` and 30 in `signoff run --release`; nothing pending | release_1_2 (9c67c63, figures in 4c063c9) |
 
 The design is at `DESKEW_DEPTH` 320 with ten macros a lane rather than the
 estimate's 256 and eight: the skew margin grew to 44 entries once the
